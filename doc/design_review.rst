@@ -1,0 +1,201 @@
+Haskovo-SMEM design review
+==========================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked only from the requirements and the plan. Each finding is a case
+that was worked through the plan and failed. The plan now carries the fix, and
+each finding names the test or run that covers it. Testbench runs are named
+by their ``test=`` argument. None of these tests and runs exists yet, so every
+entry in the last column is planned.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 31 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix in the plan
+     - Covered by
+   * - R1
+     - The macro's ``vccd1`` ring lies inside its ``vssd1`` ring, and the
+       macro's own met3 and met4 obstructions close around both. A grid on
+       met1 to met4 cannot reach ``vccd1`` of any macro, and after R90 a
+       stock met5 strap lands on a ring stripe only about one time in eight.
+     - high
+     - Signals stay on met1 to met4, but the controller grid adds met5 straps
+       laid by script exactly over each ring stripe and across the
+       controller. The controller's supply pins are those straps, and the
+       top's met5 continues them.
+     - Signoff grid and macros checks on the controller's first floorplan
+       (planned)
+   * - R2
+     - The reset synchronisers and pipeline stages are scan flops. Shifting a
+       0 through the stage that drives ``u_bank0/rst_n`` clears the whole
+       bank, its chains included, in mid-shift.
+     - high
+     - While ``test_mode`` is 1 every reset comes from its pin, after the
+       synchronisers and pipeline. ``test_mode`` is 0 in ``func`` and
+       ``bist``.
+     - Scan shift simulation through every chain, with patterns that hold 0
+       and 1 in the reset stages (planned)
+   * - R3
+     - The operation part (45 bits) plus expected data and strobe (33) and a
+       march element make 81 or 82 bits. The element cannot be found from
+       the row, and write and expected data cannot share a field because a
+       write and an earlier read's compare are live in one cycle.
+     - medium
+     - Operation part of 45 bits and compare part of 35 (valid, macro, port,
+       expected). The fail record carries no element, and the fail capture
+       adds the bank and the delayed element index.
+     - ``test=march`` and ``test=march_fault``, which checks every field of
+       each stored record (planned)
+   * - R4
+     - cpu0 and cpu1 write bank 0 in one cycle and cpu1's write is queued.
+       cpu1 then streams reads to idle banks 1 to 3, each issuing directly,
+       so the queued write waits as long as the stream lasts.
+     - medium
+     - Each port issues its oldest unissued request only, so a port's
+       responses keep request order. The 8-cycle latency is stated for a
+       request whose port has nothing waiting.
+     - ``test=contention`` with this pattern, which checks order and a bound
+       on the write's latency, ``test=latency`` and ``formal/scheduler.m``
+       (planned)
+   * - R5
+     - In the cycle the scheduler first sees ``test_req[b]``, b's queues are
+       empty and a write to b issues directly. The grant is raised in the
+       same cycle, the write reaches the bank with ``bist_own`` set, and it
+       is acknowledged but never done.
+     - medium
+     - From the first cycle ``test_req[b]`` is seen, nothing for b is pushed
+       or issued directly, and the grant waits for a cycle without issue
+       to b.
+     - ``formal/bist_ownership.m`` with direct issue and
+       ``test=bist_traffic`` (planned)
+   * - R6
+     - Case analysis on the controller's ``bist_own`` port reaches only the
+       bank's own register, so both macro drive legs are timed in every mode
+       while the transfer into that register is constant and never timed.
+     - medium
+     - Case analysis sits on the output of ``bist_own_q`` only. The transfer
+       is timed in ``func`` and ``bist``, each leg in one mode, and the
+       select path is covered by an idle macro cycle on each side of an
+       ownership change.
+     - The idle-cycle assertion in ``smem_bank`` during
+       ``test=bist_traffic``, and signoff timing of ``func`` and ``bist``
+       (planned)
+   * - R7
+     - The core finishes a read and raises its acknowledge at 40 ns,
+       ``rst_n`` falls at 60 ns, and the ``clk_reg`` synchroniser still
+       passes the acknowledge, so ``reg_ack`` rises at 100 ns with the read
+       data already reset.
+     - medium
+     - The ``clk_reg`` domain is also reset by the core reset, so the
+       acknowledge path is cleared while the core is in reset. The second
+       review refined this (case S4).
+     - ``test=reset_core``, which asserts ``rst_n`` in each phase of a
+       register handshake, and ``test=reset_both`` (planned)
+   * - R8
+     - After R90, ``dout1`` faces away from the logic, 590 to 990 um of route
+       away (116 to 170 fF against the 27.6 fF limit), and two ``addr1``
+       bits there need a driver within about 10 um for the 0.04 ns slew
+       limit. Other pins sit on the short faces, which had no channel.
+     - medium
+     - A placement channel of about 30 um on every macro face, with
+       ``dout1`` capture flops within about 100 um of each pin and drivers
+       within about 10 um of each input pin.
+     - Signoff electrical check of the controller and the floorplan
+       checker's keep-out and channel checks (planned)
+   * - R9
+     - The plan's units count to about 6,000 to 7,300 cells at depth 8 and
+       8,000 to 10,000 at depth 12, so choosing the depth nearest 14,000
+       cells always picks 12 and the planned size stays off.
+     - medium
+     - No change to the rule, which the requirements set. The depth is set
+       at the first synthesis, the measured size is recorded, and the
+       planned size is corrected if it is still off. Chains are sized from
+       the flop count.
+     - First synthesis record in runs/ (planned)
+   * - R10
+     - At depth 12 the queues alone hold 3,744 flops, over 1,500 per chain
+       with three chains per controller.
+     - low
+     - Four chains per controller and four at the top, 20 in all.
+     - Scan shift simulation and the floorplan checker's chain lengths
+       (planned)
+   * - R11
+     - Four lanes of 79 bits and a 6-bit issue command make 322 request
+       bits against the 320 of the requirements.
+     - low
+     - One issue bit per lane, with the port rule applied alike in the bank
+       and in the scheduler's shadow.
+     - The floorplan checker on the controller's pin list, and
+       ``test=same_row`` and ``test=contention``, which check every reply
+       when two reads meet at one bank (planned)
+   * - R12
+     - About 725 pins on the south edge against 652 met2 tracks in a 300 um
+       column.
+     - low
+     - The center column is planned at 400 um, with pins on met2 and met4
+       and the power straps kept out of the pin zone.
+     - The floorplan checker's pin-side check and the first global route
+       record in runs/ (planned)
+
+Second review
+-------------
+
+The amended plan was reviewed again and four more cases failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 31 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix in the plan
+     - Covered by
+   * - S1
+     - The core reset asserted asynchronously in mid-traffic can change the
+       macro controls inside the macro's setup and hold window, and the
+       macro can then corrupt a row that no request addressed.
+     - high
+     - The core reset's assertion is synchronised as well as its release,
+       so the macro controls change only on clock edges and a write in
+       flight is done completely or not at all.
+     - ``test=reset_core`` (planned)
+   * - S2
+     - A bank grants two accesses but only one write per cycle, and the
+       round-robin pointer moves past the last port granted. With ports 0
+       and 1 writing and port 2 reading one bank every cycle, ports 0 and 2
+       are granted, the pointer returns to port 3, and port 1 is never
+       granted.
+     - medium
+     - The pointer moves to just past the first port granted in the cycle.
+     - ``test=fairness`` and ``formal/scheduler.m`` (planned)
+   * - S3
+     - Resetting the ``clk_reg`` domain alone while a write is crossing lets
+       its address and data registers clear or reload, and the core then
+       performs a write with changing address or data.
+     - high
+     - The hold registers have no reset and load only while the crossing is
+       idle and the domain is out of reset, so a write already crossing is
+       done exactly as requested or not at all.
+     - ``test=reset_reg`` (planned)
+   * - S4
+     - The core reset alone, cleared asynchronously into the ``clk_reg``
+       domain, drops ``reg_ack`` between ``clk_reg`` edges into a master that
+       is sampling it.
+     - medium
+     - The assertion of ``rst_n`` is synchronised into ``clk_reg``, so
+       ``reg_ack`` changes only on ``clk_reg`` edges. The asynchronous
+       clear is kept for ``rst_reg_n`` alone. The core's read-data register
+       has no reset, so an acknowledge already crossing brings valid data.
+     - ``test=reset_core`` (planned)
+
+The remaining runs, ``test=workload`` and ``test=regs``, cover normal
+operation that no finding singled out. The workload run also gives the
+activity for power.

@@ -1,0 +1,751 @@
+Haskovo-SMEM implementation plan
+================================
+
+Haskovo-SMEM is a 16 KB banked SRAM for four requesters in sky130hd at 75 MHz.
+Words interleave over four banks by address bits [1:0]. Each bank is a
+hardened controller (``smem_bank``) that drives two
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros as one 512 x 64 bank, using both
+the RW and the R port of each macro. The top (``smem``) places the controller
+four times and holds the port units, the scheduler and crossbar, the register
+unit, the BIST engine and the fail capture. What the block does at its pins
+is specified in "Haskovo-SMEM ports and registers". This plan says how it
+is built.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Unit
+     - Module
+     - Place and job
+   * - Port units
+     - ``smem_port`` (four)
+     - South edge. Two-entry input skid buffer, head to the scheduler,
+       response output register.
+   * - Scheduler
+     - ``smem_sched``
+     - Die center. Shadow of every bank queue, per-port order lists,
+       round-robin arbitration, request lanes, BIST grant.
+   * - Response crossbar
+     - ``smem_rsp_xbar``
+     - Die center. Routes the two response lanes of each bank to the ports
+       with the scheduler's tag pipeline.
+   * - Register unit
+     - ``smem_reg_if`` (``clk_reg``), ``smem_regs`` (``clk``)
+     - South edge and die center. Four-phase crossing and register file.
+   * - BIST engine
+     -
+     - Die center. Runs the march program and drives the test bus.
+   * - Fail capture
+     -
+     - Die center. Collects fail records, keeps the log and status.
+   * - Resets
+     - ``smem_reset``
+     - Die center. Synchronisers and the core reset pipeline.
+   * - Bank controller
+     - ``smem_bank`` (``u_bank0`` to ``u_bank3``)
+     - The hardened partition, see below.
+
+Clock gates, synchronisers and macros sit behind the wrappers
+``smem_clock_gate``, ``smem_sync`` (with ``smem_sync_clear`` for the reset
+release) and ``smem_sram``. Common constants live in ``smem_pkg``.
+
+Bank controller
+~~~~~~~~~~~~~~~
+
+Inside ``smem_bank`` the work splits into four units. ``smem_bank_queue``
+holds one queue of ``QUEUE_DEPTH`` entries per port and picks what each port
+issues. ``smem_bank_issue`` applies the port rule and drives the functional
+leg of the macro inputs. ``smem_bank_bist`` is the BIST interface unit, which
+maps test addresses and data, drives the test leg and compares read data.
+``smem_bank_read`` holds the read capture registers, the forwarding mux and
+the response register. The two macros are ``u_sram0`` (word bits [31:0]) and
+``u_sram1`` (bits [63:32]), each a ``smem_sram`` with the macro inside as
+``u_macro``. Functional writes use ``wmask`` 4'b1111 on both macros.
+
+The bank's copy of ``bist_own`` (``bist_own_q``) selects the leg that drives
+the macro pins. The macros are deselected while ``scan_en`` is 1.
+
+Every input is registered at the bank input (stage t+2) and every output
+comes from the bank response register (stage t+5). The vectors are flat and
+packed.
+
+.. list-table:: Controller inputs
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Port
+     - Width
+     - Contents
+   * - ``clk``, ``rst_n``
+     - 1, 1
+     - ``rst_n`` is already synchronised and pipelined by the top
+   * - ``scan_en``, ``test_mode``
+     - 1, 1
+     -
+   * - ``scan_in``
+     - 4
+     - Chains 4b to 4b+3 of the top
+   * - ``req_valid``
+     - 4
+     - Lane p carries port p's new request for this bank (push or direct
+       issue)
+   * - ``req_write``
+     - 4
+     -
+   * - ``req_row``
+     - 36
+     - Lane p in [9p+8:9p]
+   * - ``req_wdata``
+     - 256
+     - Lane p in [64p+63:64p]
+   * - ``req_id``
+     - 16
+     - Lane p in [4p+3:4p]
+   * - ``req_issue``
+     - 4
+     - Issue port p's oldest request here, the queue head if queue p holds
+       one, otherwise the lane
+   * - ``bist_own``
+     - 1
+     - The bank belongs to the BIST engine
+   * - ``tbus``
+     - 80
+     - Test bus
+
+.. list-table:: Controller outputs
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Port
+     - Width
+     - Contents
+   * - ``rsp_rw_valid``, ``rsp_rw_id``, ``rsp_rw_rdata``
+     - 1, 4, 64
+     - RW lane, ``rdata`` 0 for a write acknowledge and when not valid
+   * - ``rsp_r_valid``, ``rsp_r_id``, ``rsp_r_rdata``
+     - 1, 4, 64
+     - R lane, ``rdata`` 0 when not valid
+   * - ``fail_rec``
+     - 16
+     - Fail record, 0 when there is no failure
+   * - ``scan_out``
+     - 4
+     - Tied to 0 in the RTL
+
+Test bus
+~~~~~~~~
+
+The engine broadcasts ``tbus[79:0]`` to all four banks. The operation part
+starts an access and the compare part checks a read that was started two
+cycles earlier, so both parts are live in one cycle and need separate fields.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [0]
+     - ``op_valid``
+     - An operation is present
+   * - [1]
+     - ``op_write``
+     - Write (a write always uses the RW port)
+   * - [2]
+     - ``op_macro``
+     - 0 for ``u_sram0``, 1 for ``u_sram1``
+   * - [3]
+     - ``op_port``
+     - Read port, 0 for RW, 1 for R
+   * - [12:4]
+     - ``op_row``
+     - Logical row
+   * - [44:13]
+     - ``op_data``
+     - Logical write data
+   * - [45]
+     - ``cmp_valid``
+     - A compare is present
+   * - [46]
+     - ``cmp_macro``
+     - Macro of the read
+   * - [47]
+     - ``cmp_port``
+     - Port of the read
+   * - [79:48]
+     - ``cmp_expected``
+     - Logical expected data
+
+An operation leaves the engine register at edge e, reaches the bank's
+``tbus`` register at e+1, is captured by the macro at e+2 and lands in the
+capture register at e+3. The engine sends the compare part of that read at
+e+2, so it sits in the bank's ``tbus`` register at e+3 beside the read data.
+The comparator result is registered in ``fail_rec`` at e+4 and the fail
+capture takes it at e+5.
+
+Fail record
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [0]
+     - ``valid``
+     - A mismatch
+   * - [1]
+     - ``macro``
+     -
+   * - [2]
+     - ``port``
+     -
+   * - [11:3]
+     - ``row``
+     - Logical row
+   * - [15:12]
+     - ``lanes``
+     - Bit k set when byte k of the 32-bit macro word differed
+
+The fail capture adds the bank number and the march element, which it takes
+from the engine's element index delayed by the fixed pipeline length. The
+element cannot be found from the row, because one element ends on the row
+where the next begins.
+
+Checkerboard mapping
+~~~~~~~~~~~~~~~~~~~~
+
+The macro is organised as 64 word lines of 256 columns with eight words per
+word line. Bit i of word w sits in column 8i + (w mod 8), so the word line is
+w[8:3] and the column parity is w[0]. OpenRAM's row decoder is linear, so the
+macro address is the logical row itself.
+
+A physical checkerboard needs every cell to differ from its neighbours on the
+next word line and in the next column. The BIST interface unit therefore
+stores the logical data XOR {32{row[3] ^ row[0]}}, and maps the expected data
+the same way with the row of the read. With a background of 0, rows 0 and 9
+hold 0x00000000 and rows 1 and 8 hold 0xFFFFFFFF. Across a bit-group boundary
+(column 8i+7 next to 8(i+1)) the two words are w mod 8 = 7 and 0, whose
+parities differ, so the pattern holds there too.
+
+Pipeline
+--------
+
+A request accepted at edge t with no contention passes these registers. The
+requester samples the response at t+8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Edge
+     - Register
+     - Module and place
+   * - t
+     - Port input register (two-entry skid buffer)
+     - ``smem_port``, south edge
+   * - t+1
+     - Schedule: bank request lanes and issue bits
+     - ``smem_sched``, die center
+   * - t+2
+     - Bank input register
+     - ``smem_bank``, beside its pins
+   * - t+3
+     - Macro captures address, data and controls, stage C metadata register
+       loads
+     - ``smem_bank``, macro pins
+   * - t+4
+     - Read capture register, with no logic between the macro output and it
+     - ``smem_bank``, within about 100 um of the macro pins
+   * - t+5
+     - Bank response register, forwarding mux before it
+     - ``smem_bank``, beside its pins
+   * - t+6
+     - Response select register
+     - ``smem_rsp_xbar``, die center
+   * - t+7
+     - Port output register, drives ``rsp_*``
+     - ``smem_port``, south edge
+
+A queued request that issues later goes through the same stages from t+1, so
+the time from issue to response is fixed at 7 edges.
+
+The scheduler registers each port's payload (write, row, data and id) once
+and fans it out to all four banks, with a valid and an issue bit per bank and
+port. A port sends at most one new request per cycle, so one copy serves
+every bank, and it saves about 940 flops against a copy per bank.
+
+A write and a read of one row that issue together reach the macro on the RW
+and the R port in the same cycle. The macro's R port is not specified to
+return the new data in that case, so the bank flags the pair at stage C and
+the mux before the response register returns the write data to the read.
+
+Scheduler
+---------
+
+Every cycle each port unit offers its oldest held request (its head). The
+scheduler keeps, for each port, the list of banks at which that port has
+requests queued, in request order. It also keeps a shadow of every bank
+queue, with the occupancy (0 to ``QUEUE_DEPTH``) of each bank and port and the
+write bit of each entry. It is the only unit that pushes and pops the bank
+queues, so the shadow is exact.
+
+The candidate of port p is its oldest unissued request. If p has requests in
+bank queues, that is the head of queue p at the first bank of its order list
+(a queued candidate). Otherwise it is the port unit's head, if there is one
+(a direct candidate).
+
+Each bank takes at most two accesses per cycle, at most one of them a write.
+The candidates for a bank are taken in round-robin order from the bank's
+pointer. Each is granted if the bank still has a slot for it, that is fewer
+than two granted so far and, for a write, no write granted yet. A refused
+candidate does not stop later ones. The pointer then moves to just past the
+first port granted in that cycle, and stays put if none was granted. It
+resets to port 0.
+
+A granted direct candidate issues at once (lane valid and issue both 1). A
+granted queued candidate gets only the issue bit, and the bank pops queue p.
+The port's head is consumed when it issues directly or when it is pushed. It
+is pushed (lane valid 1, issue 0, bank appended to the order list) when it
+did not issue directly, its queue at that bank was not full at the start of
+the cycle, and the bank is not requested or owned by BIST. Otherwise it stays
+in the port unit and the port stalls. Whether the head leaves therefore
+depends only on registered state, never on the arbitration of that cycle. A
+port can issue its queued candidate and push its new head in the same cycle,
+even to the same bank, where the bank then pops and pushes queue p together.
+
+The port rule picks the macro port. A write uses RW, a lone read uses R, a
+write with a read puts the read on R, and of two reads the lower-numbered
+port's read uses R and the other RW. The bank and the scheduler's shadow apply
+the same rule, so the crossbar's tag pipeline knows which response lane
+carries each port's reply without extra request bits.
+
+The pointer moves past the first port granted, not the last. With two slots
+but one write, moving past the last would let a reader hide a writer. For
+example, with port 0 and port 1 writing and port 2 reading bank 0 every cycle,
+the pointer would return to port 3 every cycle and port 1 would never be
+granted.
+
+Worked example
+~~~~~~~~~~~~~~
+
+All four ports have a request transferred at edge c, all for bank 0, whose
+pointer is at port 1. None of the ports has anything queued.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Cycle
+     - Candidates for bank 0, in pointer order
+     - Result
+   * - c
+     - p1 write row 9, p2 read row 9, p3 read row 12, p0 write row 5
+     - p1 granted (RW), p2 granted (R, same row, so p1's data is
+       forwarded to it). p3 refused, no slot. p0 refused, no slot and the
+       write is taken. p3 and p0 are pushed. Pointer moves to 2.
+   * - c+1
+     - p3 queued read row 12, p0 queued write row 5, p1 new read row 5
+     - p3 granted (R), p0 granted (RW). p1 refused and pushed. Pointer
+       moves to 0. In the same cycle p2's new read of bank 2 issues there
+       directly.
+   * - c+2
+     - p1 queued read row 5
+     - p1 granted (R). It reads the data p0 wrote in cycle c+1.
+
+The p1 write and p2 read are sampled at edge c+8 (latency 8). The p3 read and
+p0 write are sampled at c+9 (latency 9). The p1 read of row 5 was transferred
+at c+1 and is sampled at c+10 (latency 9), and p2's bank 2 read, also
+transferred at c+1, is sampled at c+9 (latency 8). No ``req_ready`` falls.
+
+BIST ownership
+--------------
+
+The engine and the scheduler use the secondary-master bus exchange of "The
+Multibus Family of Bus Structures", section "Logical Description of the iLBX
+Bus". The scheduler plays the primary master and the engine the secondary
+master. ``test_req[b]`` is the bus request and ``test_gnt[b]`` the grant, and
+the engine keeps bank b for as long as it holds ``test_req[b]``.
+
+#. The engine raises ``test_req[b]`` from a register.
+#. From the first cycle in which the scheduler sees it, no new request for b
+   is pushed or issued directly. Such requests wait in their port units.
+   Requests already queued at b still issue.
+#. The scheduler grants in the first cycle in which all of b's shadow queues
+   are empty and nothing issues to b, in that cycle or the one before. It
+   raises ``test_gnt[b]`` and sets ``bist_own`` for b in the same register
+   stage as the issue bits, so the grant and the last functional access
+   cannot reach the bank together.
+#. The engine runs the bank and drops ``test_req[b]`` only once its last
+   operation has passed the compare stage.
+#. The scheduler clears ``bist_own`` through the same stage and drops
+   ``test_gnt[b]``. Functional issue to b can resume in the cycle
+   ``bist_own`` clears.
+
+The bank's ``bist_own_q`` switches the macro inputs between the two legs, and
+the timing modes hold it constant (see Clocks and modes). The switch is safe
+only if the macros are deselected in the cycle before and the cycle after
+``bist_own_q`` changes. Both legs then present a deselect at the edges around
+the change, so the untimed select path cannot matter. An assertion in
+``smem_bank`` checks exactly this. The idle cycle after the change holds because nothing issues in the
+grant cycle and the engine's first operation arrives a cycle later. The idle
+cycle before it is why the grant also waits for a cycle without issue. If the
+last queued request issued in cycle k and the grant came in cycle k+1, that
+request would be on the macro pins in the cycle that ends with
+``bist_own_q`` rising.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 12 12 36
+
+   * - Mode
+     - ``clk``
+     - ``clk_reg``
+     - ``test_mode``
+     - ``scan_en``
+     - Case analysis and scope
+   * - ``func``
+     - 13.333 ns
+     - 50 ns
+     - 0
+     - 0
+     - ``bist_own_q`` = 0 in every bank, functional leg timed
+   * - ``bist``
+     - 13.333 ns
+     - 50 ns
+     - 0
+     - 0
+     - ``bist_own_q`` = 1 in every bank, test bus leg timed
+   * - ``shift``
+     - 40 ns
+     - 40 ns
+     - 1
+     - 1
+     - Scan shift paths
+
+Case analysis sits on the output of each bank's own ``bist_own_q`` register,
+not on the ``bist_own`` port, so the transfer into that register is timed in
+both modes. The select path from the register is left untimed, and the idle
+macro cycles around an ownership change cover it.
+
+``clk`` and ``clk_reg`` are asynchronous. Only the register-port request
+level, its acknowledge and the synchronised core reset cross, each through
+``smem_sync`` or ``smem_sync_clear``. The ``clk_reg`` hold registers and the
+core's read-data register are read only while the handshake keeps them
+stable.
+
+Register-port crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+On the ``clk_reg`` side, ``smem_reg_if`` takes an access when the crossing is
+idle and ``reg_req`` is 1. It loads ``reg_write``, ``reg_addr`` and
+``reg_wdata`` into hold registers and raises the request level
+``req_to_core``. The hold registers have no reset and load only while the
+crossing is idle and the domain is out of reset, so a reset can never change
+them under a write that the core is about to do. The core side synchronises
+the level, does the access once, loads its read-data register (no reset) and
+raises ``ack_to_reg``. The ``clk_reg`` side synchronises that acknowledge,
+loads ``reg_rdata`` and raises ``reg_ack``. When the master drops ``reg_req``,
+the unit drops ``req_to_core`` and ``reg_ack``, the core drops its
+acknowledge, and the crossing is idle once the synchronised acknowledge is
+low. This is the interlocked handshake of the iLBX reference above.
+
+Resets
+------
+
+The core reset ``rst_n`` goes through a two-flop synchroniser on ``clk`` for
+both assertion and release, then through stage A at the top and stage B
+(``rst_q`` in each bank and a matching register at the top). Every core flop
+with a reset uses it synchronously and takes its reset value at the edge
+after stage B shows reset, so all four banks, the scheduler and the top logic
+enter and leave reset in the same cycle. Data registers have no reset. A
+synchronous assertion keeps the macro controls changing only on clock edges,
+so a reset in mid-traffic cannot disturb a row that is not being written, and
+a write in flight is done completely or not at all.
+
+The ``clk_reg`` domain is reset by ``rst_reg_n`` (asynchronous assertion,
+release through a two-flop synchroniser on ``clk_reg``) or by the core reset.
+The core reset's assertion is synchronised into ``clk_reg`` with two flops
+and clears the domain synchronously, so ``reg_ack`` changes only on
+``clk_reg`` edges unless ``rst_reg_n`` itself is asserted. The core's
+read-data register has no reset, so an acknowledge that is already crossing
+can still bring valid data.
+
+Both resets must be low for at least 200 ns with both clocks running. For
+``rst_n`` this is 15 ``clk`` cycles and 4 ``clk_reg`` cycles. The core reset
+reaches the ``clk_reg`` domain within 3 ``clk_reg`` cycles (150 ns), and that
+domain must have dropped ``req_to_core`` before the core leaves reset, or the
+core could see a stale request. The fourth cycle is margin for the
+asynchronous phase of ``rst_n`` against ``clk_reg``. The core's own path
+needs only 6 ``clk`` cycles (80 ns).
+
+While ``test_mode`` is 1 every reset is taken from its pin by a mux after the
+synchronisers and the reset pipeline, so that shifting never resets a flop.
+
+Test and scan
+-------------
+
+Scan is inserted by the flow. The RTL declares ``scan_in[19:0]`` and
+``scan_out[19:0]`` and ties the outputs to 0. There are 20 chains of at most
+about 1,200 flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Chains
+     - Domain
+   * - 0 to 15
+     - ``u_bank0`` to ``u_bank3``, bank b owns chains 4b to 4b+3
+   * - 16 to 18
+     - Top, ``clk`` domain
+   * - 19
+     - Top, ``clk_reg`` domain
+
+Every register with a load enable sits behind ``smem_clock_gate``, which
+instantiates ``sky130_fd_sc_hd__sdlclkp`` (drive 1, 2 or 4) with its test
+enable ``SCE`` tied to ``scan_en``. ``smem_sync`` is a parameter-free 1-bit
+two-flop synchroniser, instantiated once per bit. In shift, ``scan_en`` and
+``test_mode`` are 1, both clocks run at 40 ns and the macros are deselected.
+
+Floorplan
+---------
+
+::
+
+       north
+       +-------------------+--------+-------------------+
+       | SRAM |            |        |            | SRAM |
+       |  x2  |  u_bank2   |        |  u_bank3   |  x2  |
+       |      |  (MX)  pins|crossbar|pins (R180) |      |
+       +------+------------+ sched  +------------+------+  channel, 40 um at most
+       |      |  (R0)  pins| BIST   |pins  (MY)  |      |
+       | SRAM |  u_bank0   |        |  u_bank1   | SRAM |
+       |  x2  |            | ports  |            |  x2  |
+       +-------------------+--------+-------------------+
+       south, every top-level pin
+
+Each controller is a 1:2 rectangle, planned at about 830 x 1660 um at 54%
+utilisation, macros included. Its long edge that faces the center column
+carries every signal pin, grouped at the end nearest the die center. The
+opposite long edge holds the two macros.
+
+The macros are turned R90 so that ``din0``, ``dout0`` and ``wmask0`` face the
+logic. The other pins then face away, ``dout1`` and two ``addr1`` bits on the
+outer face and the clock, select and address pins on the two short faces.
+Every macro face therefore gets a placement channel of about 30 um. It holds
+the capture flops of ``dout1``, within about 100 um of each pin for the
+macro's 27.6 fF output limit, and two-stage drivers within about 10 um of each
+address, data and control pin for its 0.04 ns input slew limit. Both limits
+come from the typical-only macro views and are estimates. The two macros are
+about 50 um apart, and that gap serves as the channel of both facing short
+faces.
+
+The four controllers are one abstract placed in four orientations, R0
+(``u_bank0``, south-west), MY (``u_bank1``, south-east), MX (``u_bank2``,
+north-west) and R180 (``u_bank3``, north-east). Every pin group then faces the
+center column at the end nearest the die center, and one set of port budgets
+holds in all four contexts.
+
+The center column holds the port units and ``smem_reg_if`` at the south edge
+and the scheduler, crossbar, BIST engine and fail capture at the die center.
+It is planned at 400 um for its roughly 725 south-edge pins on met2 and met4,
+with the power straps kept out of the pin zone, and is sized again at the
+first global route. The channel between the two controllers of a column is
+plain and at most 40 um wide. The die is planned at about 2.1 x 3.4 mm.
+
+Controllers route signals on met1 to met4 and the top on met1 to met5.
+
+Power
+-----
+
+The macro supply rings (``vssd1`` outside ``vccd1``, on met3 and met4) are
+enclosed by the macro's own obstructions and can only be reached by via4 from
+met5. The controller grid is therefore met1 rails, met4 straps and met5
+straps. A script lays met5 straps exactly over each macro's ring stripes,
+found by querying the macro's pin shapes (the 1.66 um between the ``vssd1``
+and ``vccd1`` stripes leaves room for met5 spacing), and further met5 straps
+across the controller. The controller's supply pins are these met5 straps.
+
+The top uses met1 rails and met4 and met5 straps, and its met5 straps continue
+the controllers'. The static IR-drop limit of 3% per rail is split, 1.5% in
+the controller and 1.5% at the top, with each macro taken as 5 mW.
+
+Main sizes and margins
+----------------------
+
+Controller outline
+~~~~~~~~~~~~~~~~~~
+
+With utilisation U counting macros and cells, the core area is
+A = (A_macros + A_cells) / U, and a 1:2 outline is W = sqrt(A / 2) by 2W.
+
+* A_macros = 2 x 683.1 x 416.54 um = 569,077 um2.
+* A_cells is planned at 170,000 um2 for about 14,000 cells (about 12 um2 per
+  cell, scan flops included).
+* A = 739,077 / 0.54 = 1,368,661 um2, so W = 827 um and 2W = 1,654 um.
+
+We round this to about 830 x 1660 um on the site grid (0.46 x 2.72 um). The
+macro column then takes 30 + 416.54 + 30 = 477 um of the width, leaving about
+353 um for logic, and the macros with their channels take
+30 + 683.1 + 50 + 683.1 + 30 = 1,476 um of the height. The frozen outline
+follows from the cell area of the first synthesis, at the depth chosen there.
+
+The controller has 567 signal pins (409 inputs, 158 outputs). On met3
+(0.68 um pitch), one pin on every second track takes 771 um, just under half
+of the long edge, which is the pin zone at the end nearest the die center.
+
+Center column
+~~~~~~~~~~~~~
+
+The south edge carries 725 pins. Each requester port has 81 inputs and 70
+outputs (604 for four), the register port 75, clocks and resets 4,
+``test_mode`` and ``scan_en`` 2 and the scan ports 40. The sky130hd track
+pitch is 0.46 um on met2 and 0.92 um on met4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Arrangement
+     - Width for 725 pins
+   * - met2 only, every track (the first plan had 300 um, 652 tracks)
+     - 334 um
+   * - met2 and met4, every track
+     - 725 / (1/0.46 + 1/0.92) = 222 um
+   * - met2 on every second track and met4 on every track (0.92 um on both)
+     - 334 um
+
+At 400 um the column offers 869 met2 and 434 met4 tracks, so the pins take
+56% of them. The rest leaves room for pin spacing, corner avoidance and
+routing access. The column's width is set by its pins, not its cells, since
+about 11,000 top cells fill only about a tenth of 400 x 3,360 um (estimate).
+
+The die is then 2 x 830 + 400 = 2,060 um wide and 2 x 1,660 + 40 = 3,360 um
+tall in core, about 2.1 x 3.4 mm (7.1 mm2) with the core margins.
+
+Latency
+~~~~~~~
+
+The latency is 8 because each long route and each macro step gets its own
+cycle, and the far banks set the count for all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Reason for a register here
+   * - t
+     - The 5.3 ns input delay leaves about 7.6 ns, too little for the 1.7 mm
+       route to the die center as well
+   * - t+1
+     - Route to the center and arbitration over four ports and the shadow
+       queues
+   * - t+2
+     - Route of up to about 1 mm to a bank's pins, and fan-out of the lanes
+   * - t+3
+     - Queue select and port mux to the macro pins, up to about 1.5 mm inside
+       the bank
+   * - t+4
+     - The macro drives its data about half a cycle after the clock (falling
+       edge plus 0.38 to 0.53 ns in the typical view, an estimate), which
+       leaves room for a route to a capture register and no logic
+   * - t+5
+     - Forwarding mux and lane select
+   * - t+6
+     - Route back to the center and the crossbar mux
+   * - t+7
+     - Route to the south edge. The 6.0 ns output delay leaves about 6.9 ns
+       from this register to the pin.
+
+The near banks could do with fewer stages, but the latency is equal on every
+bank, so they carry the same registers as the north pair.
+
+BIST cycle count
+~~~~~~~~~~~~~~~~
+
+March C- has ten operations per row. Over four passes (two macros, two ports)
+of 512 rows that is 4 x 512 x 10 = 20,480 operation cycles, with all banks in
+parallel. Against the limit of 24,576 this leaves 4,096 cycles (17%) for the
+grant, the final drain of the compare pipeline (e to e+5) and the release.
+The fixed part is a few pipeline stages, so nearly all of it is margin. Only
+the grant wait grows, with the functional traffic queued at ``START``.
+
+Scan chains
+~~~~~~~~~~~
+
+Flop counts are estimates from the register widths, at ``QUEUE_DEPTH`` D.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Domain
+     - D = 4
+     - D = 8
+     - D = 12
+   * - Controller queues (4 x D x 78 bits)
+     - 1,248
+     - 2,496
+     - 3,744
+   * - Controller pipeline and control (about)
+     - 850
+     - 850
+     - 850
+   * - Controller, per chain (four chains)
+     - 525
+     - 837
+     - 1,149
+   * - Top ``clk`` domain (about)
+     - 2,650
+     - 2,860
+     - 3,050
+   * - Top ``clk``, per chain (three chains)
+     - 883
+     - 953
+     - 1,017
+   * - Top ``clk_reg`` domain (one chain)
+     - 85
+     - 85
+     - 85
+
+The controller's 850 covers the 401-bit input register, the stage C
+metadata, 128 capture flops, the 138-bit response register and ``fail_rec``.
+The top's count assumes the single lane payload of the scheduler (see
+Pipeline). With a payload copy per bank it would rise by about 940, to about
+1,270 per chain at D = 8. Four controller chains keep D = 12 under 1,200,
+while three would give 1,531.
+
+Interface widths
+~~~~~~~~~~~~~~~~
+
+A request lane is valid, write, row[8:0], wdata[63:0] and id[3:0], 79 bits.
+Four lanes and four issue bits make 4 x 79 + 4 = 320 request bits per bank.
+A response lane is valid, id[3:0] and rdata[63:0], 69 bits, and two lanes make
+138.
+
+IR drop
+~~~~~~~
+
+The drop from the top's pads to the controller's met5 pins and the drop
+inside the controller add, so the 3% per rail is split 1.5% to each level
+(27 mV at 1.80 V). Each controller carries two macros at 5 mW, 10 mW or
+5.6 mA at 1.80 V, plus its logic, whose power comes from the activity of the
+sustained workload run. The macro figure is an assumption of the limits, not
+a measured value.
+
+Measured figures
+----------------
+
+Measured figures are recorded in runs/ as the runs land.
