@@ -1,0 +1,47 @@
+{
+  "top": "smem",
+  "files": [
+    "rtl/smem_pkg.sv",
+    "rtl/smem_sync.sv",
+    "rtl/smem_sync_clear.sv",
+    "rtl/smem_clock_gate.sv",
+    "rtl/smem_sram.sv",
+    "rtl/smem_bank_queue.sv",
+    "rtl/smem_bank_issue.sv",
+    "rtl/smem_bank_bist.sv",
+    "rtl/smem_bank_read.sv",
+    "rtl/smem_bank.sv",
+    "rtl/smem_reset.sv",
+    "rtl/smem_port.sv",
+    "rtl/smem_sched.sv",
+    "rtl/smem_rsp_xbar.sv",
+    "rtl/smem_reg_if.sv",
+    "rtl/smem_regs.sv",
+    "rtl/smem_bist_engine.sv",
+    "rtl/smem_fail_capture.sv",
+    "rtl/smem.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 13.333, "target_ns": 13.333},
+    {"port": "clk_reg", "period_ns": 50.0, "target_ns": 50.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "smem_tb",
+    "files": ["tb/smem_tb.sv"],
+    "inc": ["tb"],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/smem_model.py",
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "smem_bank"],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/smem/config.mk", "sdc": ["constraints/smem.sdc"]},
+  "goal": {"figure": "accesses_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["The Multibus Family of Bus Structures, section Logical Description of the iLBX Bus"]}
+}
