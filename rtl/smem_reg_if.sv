@@ -72,9 +72,11 @@ module smem_reg_if (
   end
 
   // Read data, stable in the core register while its ack is high
+  // The gate is also open during reset, so that the clear is seen even when the
+  // reset was already low at power-up and never showed a falling edge.
   smem_clock_gate u_rdata_gate (
     .clk         (clk_reg),
-    .enable      (finish),
+    .enable      (finish || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (rdata_clk)
   );

@@ -1,0 +1,314 @@
+# Floorplan of the top level smem
+
+source $::env(TOP_ROOT)/flow/smem/setup.tcl
+
+read_verilog $::env(TOP_NETLIST)
+link_design smem
+read_sdc $::env(TOP_ROOT)/constraints/smem.sdc
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+proc um {value} { return [expr {round($value * $::dbu)}] }
+proc dbu_um {value} { return [format %.3f [expr {double($value) / $::dbu}]] }
+proc snap_up {value step} { return [expr {(($value + $step - 1) / $step) * $step}] }
+
+# Controllers and their size
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "smem_bank"} {
+        dict set banks [$inst getName] $inst
+    }
+}
+if {[lsort [dict keys $banks]] ne {u_bank0 u_bank1 u_bank2 u_bank3}} {
+    error "expected u_bank0 to u_bank3, found [dict keys $banks]"
+}
+set bank_master [[dict get $banks u_bank0] getMaster]
+set bank_width [$bank_master getWidth]
+set bank_height [$bank_master getHeight]
+
+foreach lib [[ord::get_db] getLibs] {
+    if {[set site [$lib findSite unithd]] ne "NULL"} break
+}
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+
+# Die and core
+# The column between the west and east controllers holds all of the top's logic
+# and its south edge holds every port. It is rounded up to whole met4 tracks.
+# The south margin is the pin zone, kept free of rows and power straps.
+set column_width [snap_up [um 400.0] [um 0.92]]
+set channel_target [expr {10 * $row_height}]
+set margin_x [um 5.52]
+set margin_north [expr {2 * $row_height}]
+set pin_zone [expr {8 * $row_height}]
+
+set core_width [snap_up [expr {2 * $bank_width + $column_width}] $site_width]
+set core_height [snap_up [expr {2 * $bank_height + $channel_target}] $row_height]
+set core_x0 $margin_x
+set core_y0 $pin_zone
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1 [expr {$core_x1 + $margin_x}]
+set die_y1 [expr {$core_y1 + $margin_north}]
+
+initialize_floorplan -site unithd \
+    -die_area [list 0 0 [dbu_um $die_x1] [dbu_um $die_y1]] \
+    -core_area [list [dbu_um $core_x0] [dbu_um $core_y0] [dbu_um $core_x1] [dbu_um $core_y1]]
+source $::env(PLATFORM_DIR)/make_tracks.tcl
+
+# Controller placement
+# Every controller is flush with a core corner and turned so that its pin edge
+# faces the column and its pin group ends near the die center.
+set placements [dict create \
+    u_bank0 [list R0   $core_x0 $core_y0 west  south] \
+    u_bank1 [list MY   [expr {$core_x1 - $bank_width}] $core_y0 east south] \
+    u_bank2 [list MX   $core_x0 [expr {$core_y1 - $bank_height}] west north] \
+    u_bank3 [list R180 [expr {$core_x1 - $bank_width}] [expr {$core_y1 - $bank_height}] east north]]
+
+proc place_bank {inst orient x y} {
+    $inst setOrient $orient
+    $inst setLocation 0 0
+    set box [$inst getBBox]
+    $inst setLocation [expr {$x - [$box xMin]}] [expr {$y - [$box yMin]}]
+}
+
+# Offset of a signal pin's centre from the nearest routing track of its layer
+proc pin_track_offset {iterm} {
+    set box [$iterm getBBox]
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set grid [$::block findTrackGrid $layer]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        set tracks [$grid getGridY]
+    } else {
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        set tracks [$grid getGridX]
+    }
+    set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+    set offset [expr {($centre - [lindex $tracks 0]) % $pitch}]
+    return [list [$layer getDirection] $offset $pitch]
+}
+
+proc signal_iterms {inst} {
+    return [lmap iterm [$inst getITerms] {
+        expr {[[$iterm getMTerm] getSigType] eq "SIGNAL" ? $iterm : [continue]}
+    }]
+}
+
+dict for {name place} $placements {
+    lassign $place orient x y side row
+    set inst [dict get $banks $name]
+    place_bank $inst $orient $x $y
+    # Move the pins onto their tracks, toward the channel between the rows
+    lassign [pin_track_offset [lindex [signal_iterms $inst] 0]] direction offset pitch
+    if {$offset != 0} {
+        set shift [expr {$row eq "south" ? $pitch - $offset : -$offset}]
+        if {$direction eq "HORIZONTAL"} {
+            place_bank $inst $orient $x [expr {$y + $shift}]
+        } else {
+            place_bank $inst $orient [expr {$x + ($side eq "west" ? $shift : -$shift)}] $y
+        }
+    }
+    $inst setPlacementStatus FIRM
+    set off_track 0
+    foreach iterm [signal_iterms $inst] {
+        if {[lindex [pin_track_offset $iterm] 1] != 0} { incr off_track }
+    }
+    if {$off_track} {
+        error "$name: $off_track pins off track"
+    }
+}
+
+# Pin edge and pin group of each controller, from its placed pin shapes
+proc pin_extent {inst} {
+    set x0 {}; set y0 {}; set x1 {}; set y1 {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set box [$iterm getBBox]
+        lappend x0 [$box xMin]; lappend y0 [$box yMin]
+        lappend x1 [$box xMax]; lappend y1 [$box yMax]
+    }
+    return [list [tcl::mathfunc::min {*}$x0] [tcl::mathfunc::min {*}$y0] \
+        [tcl::mathfunc::max {*}$x1] [tcl::mathfunc::max {*}$y1]]
+}
+
+set die_centre_y [expr {$die_y1 / 2}]
+dict for {name place} $placements {
+    lassign $place orient x y side row
+    set inst [dict get $banks $name]
+    set box [$inst getBBox]
+    lassign [pin_extent $inst] px0 py0 px1 py1
+    set facing [expr {$side eq "west" ? $px1 == [$box xMax] : $px0 == [$box xMin]}]
+    set group_distance [expr {$row eq "south" ? [$box yMax] - $py1 : $py0 - [$box yMin]}]
+    puts [format "%s %-4s at (%s, %s), pins %s to %s um, %s um from the near end, pin edge %s" \
+        $name $orient [dbu_um [$box xMin]] [dbu_um [$box yMin]] [dbu_um $py0] [dbu_um $py1] \
+        [dbu_um $group_distance] [expr {$facing ? "faces the column" : "DOES NOT face the column"}]]
+    if {!$facing} {
+        error "$name: pin edge does not face the column"
+    }
+}
+
+set west_edge [[[dict get $banks u_bank0] getBBox] xMax]
+set east_edge [[[dict get $banks u_bank1] getBBox] xMin]
+set channel_west [expr {[[[dict get $banks u_bank2] getBBox] yMin] - [[[dict get $banks u_bank0] getBBox] yMax]}]
+set channel_east [expr {[[[dict get $banks u_bank3] getBBox] yMin] - [[[dict get $banks u_bank1] getBBox] yMax]}]
+puts "die [dbu_um $die_x1] x [dbu_um $die_y1] um, core [dbu_um $core_width] x [dbu_um $core_height] um"
+puts "column [dbu_um [expr {$east_edge - $west_edge}]] um, channels [dbu_um $channel_west] and [dbu_um $channel_east] um"
+if {$channel_west > [um 40] || $channel_east > [um 40]} {
+    error "channel between controllers wider than 40 um"
+}
+
+# Halos and channels
+# Rows stop 4.6 um beside and 5.44 um above and below every controller. The
+# plain channels between the controllers of a column get a soft blockage, so the
+# placer leaves them to buffers.
+set halo_x 4.6
+set halo_y 5.44
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
+    -halo_width_x $halo_x -halo_width_y $halo_y
+
+foreach {lower upper} {u_bank0 u_bank2 u_bank1 u_bank3} {
+    set low [[dict get $banks $lower] getBBox]
+    set high [[dict get $banks $upper] getBBox]
+    set blockage [odb::dbBlockage_create $block [$low xMin] [$low yMax] [$low xMax] [$high yMin]]
+    $blockage setSoft
+}
+
+# Placement regions
+# Port units and the register unit sit at the south end of the column, the
+# scheduler, crossbar, BIST engine and fail capture around the die center. Each
+# region is sized from its members' cell area at 35% density. The placer honours
+# only exclusive regions, so the taps inside a region join it too.
+set region_x0 [expr {$west_edge + [um $halo_x]}]
+set region_x1 [expr {$east_edge - [um $halo_x]}]
+set region_width [expr {$region_x1 - $region_x0}]
+
+proc members {patterns} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                lappend found $inst
+                break
+            }
+        }
+    }
+    return $found
+}
+
+proc region_height {insts} {
+    set area 0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    set height [expr {round($area / 0.35 / $::region_width)}]
+    return [snap_up [expr {max($height, 20 * $::row_height)}] $::row_height]
+}
+
+proc inside {inst box} {
+    lassign [$inst getLocation] x y
+    return [expr {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]}]
+}
+
+set south_members [members {g_port* u_reg_if/* u_regs/*}]
+set south_height [region_height $south_members]
+set centre_members [members {u_sched/* u_rsp_xbar/* u_bist_engine/* u_fail_capture/*}]
+set centre_height [region_height $centre_members]
+set centre_y0 [expr {$die_centre_y - $centre_height / 2}]
+set centre_y0 [expr {$core_y0 + (($centre_y0 - $core_y0) / $row_height) * $row_height}]
+
+foreach {name insts y0 height} [list \
+        south $south_members $core_y0 $south_height \
+        centre $centre_members $centre_y0 $centre_height] {
+    if {![llength $insts]} {
+        puts "region $name: no members"
+        continue
+    }
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    set box [odb::dbBox_create $region $region_x0 $y0 $region_x1 [expr {$y0 + $height}]]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts {
+        $group addInst $inst
+    }
+    set taps 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_WELLTAP" && [inside $inst $box]} {
+            $group addInst $inst
+            incr taps
+        }
+    }
+    puts "region $name: [llength $insts] cells and $taps taps, [dbu_um $region_width] x [dbu_um $height] um at y [dbu_um $y0]"
+}
+
+# Ports
+# Every port sits on the south edge within the column, in five groups from west
+# to east: cpu0, cpu1, the clock, test and register pins, dma and net. The clock
+# pin lands near the column's middle. Pins are set in slots one met4 track wide,
+# each holding a met4 pin on the track and a met2 pin on the next met2 track, and
+# the spare slots are spread evenly between the groups.
+proc port_bits {names} {
+    set bits {}
+    foreach name $names {
+        set found [lsort -dictionary [lmap port [get_ports $name] {get_full_name $port}]]
+        if {![llength $found]} { error "no port $name" }
+        lappend bits {*}$found
+    }
+    return $bits
+}
+
+set pin_groups {}
+foreach requester {cpu0 cpu1 control dma net} {
+    if {$requester eq "control"} {
+        lappend pin_groups [port_bits {scan_in* scan_out* scan_en test_mode rst_n clk clk_reg rst_reg_n
+            reg_req reg_ack reg_write reg_addr* reg_wdata* reg_rdata*}]
+    } else {
+        lappend pin_groups [port_bits [lmap signal {req_valid req_ready req_write req_addr* req_wdata*
+            req_id* rsp_valid rsp_id* rsp_rdata*} {string cat ${requester}_ $signal}]]
+    }
+}
+set pin_count [llength [concat {*}$pin_groups]]
+if {$pin_count != [llength [all_inputs]] + [llength [all_outputs]]} {
+    error "pin groups hold $pin_count of [expr {[llength [all_inputs]] + [llength [all_outputs]]}] ports"
+}
+
+set slot_pitch [um 0.92]
+set first_slot [snap_up [expr {$region_x0 - [um 0.46]}] $slot_pitch]
+set first_slot [expr {$first_slot + [um 0.46]}]
+set slot_count [expr {($region_x1 - $first_slot) / $slot_pitch}]
+set used_slots 0
+foreach group $pin_groups {
+    incr used_slots [expr {([llength $group] + 1) / 2}]
+}
+set gap [expr {($slot_count - $used_slots) / ([llength $pin_groups] + 1)}]
+if {$gap < 0} {
+    error "the column holds $slot_count pin slots, $used_slots needed"
+}
+
+set slot $gap
+foreach group $pin_groups {
+    set layer met4
+    foreach pin $group {
+        set x [expr {$first_slot + $slot * $slot_pitch}]
+        if {$layer eq "met4"} {
+            place_pin -pin_name $pin -layer met4 -location [list [dbu_um $x] 1.0] \
+                -pin_size {0.6 2.0} -force_to_die_boundary
+            set layer met2
+        } else {
+            place_pin -pin_name $pin -layer met2 -location [list [dbu_um [expr {$x + [um 0.23]}]] 1.0] \
+                -pin_size {0.28 2.0} -force_to_die_boundary
+            set layer met4
+            incr slot
+        }
+    }
+    if {$layer eq "met2"} { incr slot }
+    incr slot $gap
+}
+puts "ports: $pin_count in $used_slots of $slot_count slots, [dbu_um [expr {$gap * $slot_pitch}]] um between groups"
+
+# Power grid
+source $::env(TOP_ROOT)/flow/smem/pdn.tcl
+
+save_stage 2_floorplan

@@ -1,0 +1,61 @@
+#!/bin/sh
+# Build the smem testbench on the RTL and run every test
+#
+# usage: tb/run_bench.sh [build folder]   (default build/tb_bench, from the project root)
+
+cd "$(dirname "$0")/.." || exit 1
+build=${1:-build/tb_bench}
+cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+period_ns=13.333
+mkdir -p "$build"
+
+# Build
+rtl="rtl/smem_pkg.sv $(ls rtl/*.sv | grep -v '/smem_pkg.sv$')"
+verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+  -Wno-ZERODLY --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+  -j 4 --top-module smem_tb -Itb --Mdir "$build/obj" -o smem_tb \
+  $rtl tb/sram_model.sv "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" tb/smem_tb_pkg.sv tb/smem_tb.sv \
+  > "$build/build.log" 2>&1
+if [ ! -x "$build/obj/smem_tb" ]; then
+  grep -m 5 '%Error' "$build/build.log"
+  echo "build failed, see $build/build.log"
+  exit 1
+fi
+
+# Runs
+passed=0
+failed=0
+while read -r args; do
+  [ -z "$args" ] && continue
+  name=$(echo "$args" | sed 's/+//g; s/ /,/g' | cut -c1-60)
+  log="$build/$name.log"
+  start=$(date +%s%N)
+  "$build/obj/smem_tb" $args +period_ns=$period_ns > "$log" 2>&1
+  milliseconds=$((($(date +%s%N) - start) / 1000000))
+  verdict=$(grep -v '^- \|^FIGURE ' "$log" | grep -v '^\s*$' | tail -n 1)
+  if [ "$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|%Fatal' "$log"; then
+    passed=$((passed + 1))
+    result=PASS
+  else
+    failed=$((failed + 1))
+    result=FAIL
+  fi
+  printf '%-4s %6d ms  %s\n' "$result" "$milliseconds" "$args"
+  grep '^FIGURE \|BENCH FAIL' "$log" | grep -v '^FIGURE cycles' | head -n 5 | sed 's/^/       /'
+done <<EOF
++test=workload
++test=latency
++test=contention +seed=3
++test=fairness +seed=4
++test=same_row +seed=5
++test=regs +seed=6
++test=march
++test=march_fault +stuck_path=u_bank2.u_sram1 +stuck_row=37 +stuck_bit=13 +stuck_value=1 +stuck1_path=u_bank0.u_sram0 +stuck1_row=6 +stuck1_bit=2 +stuck1_value=0 +stuck2_path=u_bank3.u_sram1 +stuck2_row=37 +stuck2_bit=31 +stuck2_value=1 +stuck3_path=u_bank1.u_sram0 +stuck3_row=6 +stuck3_bit=20 +stuck3_value=0
++test=bist_traffic +seed=9
++test=reset_core +seed=10 +stuck_path=u_bank1.u_sram0 +stuck_row=100 +stuck_bit=7 +stuck_value=1
++test=reset_reg +seed=11
++test=reset_both +seed=12
+EOF
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

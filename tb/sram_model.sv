@@ -1,0 +1,145 @@
+// Simulation model of the OpenRAM 512x32 macro, with planted stuck-at bits
+`timescale 1ns/1ps
+
+module sky130_sram_2kbyte_1rw1r_32x512_8 (
+`ifdef USE_POWER_PINS
+  inout  vccd1,
+  inout  vssd1,
+`endif
+  input         clk0,
+  input         csb0,
+  input         web0,
+  input  [3:0]  wmask0,
+  input  [8:0]  addr0,
+  input  [31:0] din0,
+  output reg [31:0] dout0,
+  input         clk1,
+  input         csb1,
+  input  [8:0]  addr1,
+  output reg [31:0] dout1
+);
+
+  localparam real READ_DELAY_NS = 3.0;
+  localparam real HOLD_NS       = 0.1;
+  localparam int  MAX_FAULTS    = 4;
+
+  reg [31:0] memory [0:511];
+
+  reg        csb0_q;
+  reg        web0_q;
+  reg [3:0]  wmask0_q;
+  reg [8:0]  addr0_q;
+  reg [31:0] din0_q;
+  reg        csb1_q;
+  reg [8:0]  addr1_q;
+  reg [31:0] read1_value;
+
+  // Planted faults
+  int  fault_count = 0;
+  int  fault_row [MAX_FAULTS];
+  int  fault_bit [MAX_FAULTS];
+  bit  fault_value [MAX_FAULTS];
+
+  // Escaped names in a netlist may carry a backslash, a trailing blank or '/' separators.
+  function automatic string normalise(input string text);
+    string result = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == "/")
+        result = {result, "."};
+      else if (text[i] != "\\" && text[i] != " ")
+        result = {result, text.substr(i, i)};
+    end
+    return result;
+  endfunction
+
+  function automatic bit contains(input string text, input string pattern);
+    if (pattern.len() == 0 || pattern.len() > text.len())
+      return 0;
+    for (int i = 0; i + pattern.len() <= text.len(); i++)
+      if (text.substr(i, i + pattern.len() - 1) == pattern)
+        return 1;
+    return 0;
+  endfunction
+
+  initial begin
+    string path;
+    string prefix;
+    string pattern;
+    int row;
+    int bit_index;
+    int value;
+
+    path = normalise($sformatf("%m"));
+    for (int k = 0; k < MAX_FAULTS; k++) begin
+      prefix = (k == 0) ? "stuck" : $sformatf("stuck%0d", k);
+      if ($value$plusargs({prefix, "_path=%s"}, pattern)
+          && contains(path, normalise(pattern))) begin
+        row = 0;
+        bit_index = 0;
+        value = 0;
+        void'($value$plusargs({prefix, "_row=%d"}, row));
+        void'($value$plusargs({prefix, "_bit=%d"}, bit_index));
+        void'($value$plusargs({prefix, "_value=%d"}, value));
+        fault_row[fault_count] = row;
+        fault_bit[fault_count] = bit_index;
+        fault_value[fault_count] = value[0];
+        fault_count++;
+      end
+    end
+  end
+
+  function automatic [31:0] stored(input [8:0] address);
+    reg [31:0] word;
+    word = memory[address];
+    for (int k = 0; k < fault_count; k++)
+      if (fault_row[k] == int'(address))
+        word[fault_bit[k]] = fault_value[k];
+    return word;
+  endfunction
+
+  // Port 0, read-write
+  always @(posedge clk0) begin
+    csb0_q   <= csb0;
+    web0_q   <= web0;
+    wmask0_q <= wmask0;
+    addr0_q  <= addr0;
+    din0_q   <= din0;
+  end
+
+  // Until the access time, dout carries the inverse of the word, so an early capture is caught.
+  always @(posedge clk0) begin
+    #(HOLD_NS);
+    dout0 = ~stored(addr0_q);
+  end
+
+  always @(negedge clk0) begin
+    if (!csb0_q && !web0_q) begin
+      if (wmask0_q[0]) memory[addr0_q][7:0]   = din0_q[7:0];
+      if (wmask0_q[1]) memory[addr0_q][15:8]  = din0_q[15:8];
+      if (wmask0_q[2]) memory[addr0_q][23:16] = din0_q[23:16];
+      if (wmask0_q[3]) memory[addr0_q][31:24] = din0_q[31:24];
+    end
+    if (!csb0_q && web0_q) begin
+      #(READ_DELAY_NS);
+      dout0 = stored(addr0_q);
+    end
+  end
+
+  // Port 1, read only
+  // The word is taken before this cycle's port 0 write lands, so a same-row read returns the old data.
+  always @(posedge clk1) begin
+    csb1_q  <= csb1;
+    addr1_q <= addr1;
+    #(HOLD_NS);
+    read1_value = stored(addr1_q);
+    dout1 = ~read1_value;
+  end
+
+  always @(negedge clk1) begin
+    if (!csb1_q) begin
+      #(READ_DELAY_NS);
+      dout1 = read1_value;
+    end
+  end
+
+endmodule
