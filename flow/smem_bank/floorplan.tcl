@@ -1,0 +1,188 @@
+# smem_bank floorplan: outline, macros, pins, taps and power grid
+
+source flow/common/libraries.tcl
+read_db build/bank/1_synth.odb
+read_sdc constraints/smem_bank.sdc
+source flow/common/rc.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Scan flops first, so the outline is sized for the netlist that is placed
+source flow/smem_bank/scan_replace.tcl
+
+# Outline
+# Cells, taps and macros fill 54% of the core. tapcell puts a tap in every row
+# each 2 x 14 um, so taps cover a fixed share of the rows beside the macros.
+# The die is exactly twice as tall as wide, and its height is a multiple of
+# the met5 pitch (3.4 um) so that mirrored copies keep their pins and straps
+# on the top's tracks.
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set area [expr {[[$inst getMaster] getArea] / double($dbu * $dbu)}]
+  if {[[$inst getMaster] isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilisation 0.54
+set tap_master [[ord::get_db] findMaster sky130_fd_sc_hd__tapvpwrvgnd_1]
+set tap_distance 14.0
+set tap_share [expr {[$tap_master getWidth] / double($dbu) / (2 * $tap_distance)}]
+set core_target [expr {($cell_area + (1 - $tap_share) * $macro_area) / ($utilisation - $tap_share)}]
+
+# (width - 2 margin_x) (2 width - 2 margin_y) = core area, solved for the width
+set margin_x 4.6
+set margin_y 5.44
+set a 2.0
+set b [expr {-(4 * $margin_x + 2 * $margin_y)}]
+set c [expr {4 * $margin_x * $margin_y - $core_target}]
+set width [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+set width [expr {ceil($width / 1.7) * 1.7}]
+set height [expr {2 * $width}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um" \
+  $cell_area $macro_area $width $height]
+
+initialize_floorplan -site unithd \
+  -die_area [list 0 0 $width $height] \
+  -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]]
+source $::env(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+# Macros
+# Both macros stand on the west edge, turned R90 so that din0, dout0 and
+# wmask0 face the logic. A 30 um channel on every face holds the dout1
+# capture flops (west) and the address and select drivers (short faces).
+set channel 30.0
+set gap 50.0
+set sram0 [$block findInst u_sram0/u_macro]
+set sram1 [$block findInst u_sram1/u_macro]
+set sram [$sram0 getMaster]
+set macro_height [expr {[$sram getWidth] / double($dbu)}]
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+set macro_x [expr {$core_x0 + round($channel / $site_width) * $site_width}]
+
+# place_macro can't snap a turned macro. Its signal pins stand on a 0.68 um
+# grid along the long faces, so the macro is moved until their centers sit on
+# met3 tracks.
+set met3_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer met3]] getGridY]
+set track_offset [expr {[lindex $met3_tracks 0] / double($dbu)}]
+set track_pitch [expr {([lindex $met3_tracks 1] - [lindex $met3_tracks 0]) / double($dbu)}]
+set pin_box [lindex [[lindex [[$sram findMTerm {din0[0]}] getMPins] 0] getGeometry] 0]
+set pin_center [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set snap [expr {fmod($track_offset - $pin_center, $track_pitch)}]
+if {$snap < 0} {
+  set snap [expr {$snap + $track_pitch}]
+}
+
+set sram0_y [expr {$core_y0 + $channel}]
+set sram0_y [expr {ceil(($sram0_y - $snap) / $track_pitch) * $track_pitch + $snap}]
+set sram1_y [expr {$sram0_y + $macro_height + $gap}]
+set sram1_y [expr {ceil(($sram1_y - $snap) / $track_pitch) * $track_pitch + $snap}]
+place_macro -macro_name u_sram0/u_macro -location [list $macro_x $sram0_y] -orientation R90 -exact
+place_macro -macro_name u_sram1/u_macro -location [list $macro_x $sram1_y] -orientation R90 -exact
+set grid [[ord::get_db_tech] getManufacturingGrid]
+foreach inst $macros {
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  if {[$box xMin] % $grid || [$box yMin] % $grid || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "floorplan: [$inst getName] is off the manufacturing grid or outside the core"
+  }
+}
+
+set macro_box [$sram0 getBBox]
+set macro_x1 [expr {[$macro_box xMax] / double($dbu)}]
+set sram0_y1 [expr {[$macro_box yMax] / double($dbu)}]
+set sram1_y1 [expr {[[$sram1 getBBox] yMax] / double($dbu)}]
+
+# Keep-outs
+# A 2 um halo keeps rows off the macro edges. The channel between the macros
+# is blocked softly: left open, global placement fills it with logic and the
+# routes jam at its mouth. Buffers from repair can still go there.
+set halo 2.0
+cut_rows -halo_width_x $halo -halo_width_y $halo
+set between [odb::dbBlockage_create $block \
+  [expr {round($core_x0 * $dbu)}] [expr {round(($sram0_y1 + $halo) * $dbu)}] \
+  [expr {round(($macro_x1 + $halo) * $dbu)}] [expr {round(($sram1_y - $halo) * $dbu)}]]
+$between setSoft
+
+# Taps
+tapcell -distance $tap_distance -tapcell_master [$tap_master getName]
+
+# Pins
+# Every signal pin is on the east edge, toward the north end, which faces the
+# die center in the R0 copy. From north to south they follow the data: clock,
+# reset and scan inputs, the four request lanes, issue bits, bist_own and the
+# test bus, then the two response lanes, the fail record and the scan outputs.
+# An east edge takes a horizontal layer, and met3 is the one below met5 that
+# the top can run to it. Pins sit on every second met3 track (1.36 um) from
+# 20 um below the corner, and each group starts one pin pitch further on.
+set groups {}
+lappend groups {clk rst_n test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
+for {set lane 0} {$lane < 4} {incr lane} {
+  set pins [list "req_valid\[$lane\]" "req_write\[$lane\]"]
+  for {set bit 0} {$bit < 4} {incr bit} {
+    lappend pins "req_id\[[expr {4 * $lane + $bit}]\]"
+  }
+  for {set bit 0} {$bit < 9} {incr bit} {
+    lappend pins "req_row\[[expr {9 * $lane + $bit}]\]"
+  }
+  for {set bit 0} {$bit < 64} {incr bit} {
+    lappend pins "req_wdata\[[expr {64 * $lane + $bit}]\]"
+  }
+  lappend groups $pins
+}
+lappend groups {req_issue[0] req_issue[1] req_issue[2] req_issue[3] bist_own}
+set pins {}
+for {set bit 0} {$bit < 80} {incr bit} {
+  lappend pins "tbus\[$bit\]"
+}
+lappend groups $pins
+foreach lane {rw r} {
+  set pins [list rsp_${lane}_valid]
+  for {set bit 0} {$bit < 4} {incr bit} {
+    lappend pins "rsp_${lane}_id\[$bit\]"
+  }
+  for {set bit 0} {$bit < 64} {incr bit} {
+    lappend pins "rsp_${lane}_rdata\[$bit\]"
+  }
+  lappend groups $pins
+}
+set pins {}
+for {set bit 0} {$bit < 16} {incr bit} {
+  lappend pins "fail_rec\[$bit\]"
+}
+lappend groups $pins
+lappend groups {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+
+set track [expr {[llength $met3_tracks] - 1 - int(20.0 / $track_pitch)}]
+set placed {}
+foreach pins $groups {
+  foreach pin $pins {
+    set y [expr {[lindex $met3_tracks $track] / double($dbu)}]
+    place_pin -pin_name $pin -layer met3 -location [list [expr {$width - 0.5}] $y] -pin_size {1.0 0.3}
+    lappend placed $y
+    incr track -2
+  }
+  incr track -2
+}
+if {[llength $placed] != [llength [$block getBTerms]]} {
+  error "floorplan: placed [llength $placed] of [llength [$block getBTerms]] pins"
+}
+puts [format "floorplan: %d pins from %.2f down to %.2f um" [llength $placed] [lindex $placed 0] [lindex $placed end]]
+
+# Power grid
+source flow/smem_bank/pdn.tcl
+
+write_db build/bank/2_floorplan.odb
+report_design_area

@@ -1,0 +1,111 @@
+# Power grid: met1 rails, met4 straps, met5 straps that are also the block's supply pins
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+add_global_connection -net VPWR -pin_pattern {^VPWR$} -power
+add_global_connection -net VPWR -pin_pattern {^VPB$}
+add_global_connection -net VPWR -pin_pattern {^vccd1$}
+add_global_connection -net VGND -pin_pattern {^VGND$} -ground
+add_global_connection -net VGND -pin_pattern {^VNB$}
+add_global_connection -net VGND -pin_pattern {^vssd1$}
+global_connect
+
+set_voltage_domain -name CORE -power VPWR -ground VGND
+define_pdn_grid -name core -voltage_domains CORE -pins met5
+
+add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
+add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 54.4 -offset 13.6
+add_pdn_connect -grid core -layers {met1 met4}
+add_pdn_connect -grid core -layers {met4 met5}
+
+# Straps over the macro rings
+# The rings are closed in by the macro's own met3 and met4 obstructions and can
+# only be reached from met5. Turned R90, their met4 stripes run east to west in
+# pairs, so a pair of met5 straps is laid exactly over each pair of stripes and
+# carried across the block. pdngen drops the second of two close straps given
+# one at a time, so every pair goes in as one stripe with its spacing.
+set core [$block getCoreArea]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set pairs {}
+set macro_rows {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lappend macro_rows [list [expr {[[$inst getBBox] yMin] / double($dbu)}] [expr {[[$inst getBBox] yMax] / double($dbu)}]]
+  set stripes {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach shape [$iterm getGeometries] {
+      lassign $shape layer box
+      if {[$layer getName] eq "met4" && [odb::Rect_dx $box] > [odb::Rect_dy $box]} {
+        lappend stripes [list [$iterm getSigType] \
+          [expr {[odb::Rect_yMin $box] / double($dbu)}] [expr {[odb::Rect_yMax $box] / double($dbu)}]]
+      }
+    }
+  }
+  set stripes [lsort -real -index 1 $stripes]
+  foreach {first second} $stripes {
+    lassign $first type low first_high
+    lassign $second second_type second_low high
+    if {$type eq $second_type} {
+      error "pdn: [$inst getName] has two $type stripes side by side"
+    }
+    lappend pairs [list $type $low $high [expr {$first_high - $low}] [expr {$second_low - $first_high}]]
+  }
+}
+set macro_rows [lsort -real -index 0 $macro_rows]
+
+# Straps across the logic
+# Pairs of 1.6 um straps, 1.8 um apart, every 54.4 um. Each channel between
+# macro rows gets a pair in its middle, because the met4 straps there are cut
+# off by the macros above and below.
+set strap_width 1.6
+set strap_spacing 1.8
+set pair_pitch 54.4
+set clearance 5.0
+set pair_height [expr {2 * $strap_width + $strap_spacing}]
+
+set centers {}
+set below $core_y0
+foreach row $macro_rows {
+  lappend centers [expr {($below + [lindex $row 0]) / 2.0}]
+  set below [lindex $row 1]
+}
+lappend centers [expr {($below + $core_y1) / 2.0}]
+for {set center [expr {$core_y1 - $pair_pitch / 2.0}]} {$center > $core_y0} {set center [expr {$center - $pair_pitch}]} {
+  lappend centers $center
+}
+
+foreach center $centers {
+  set low [expr {$center - $pair_height / 2.0}]
+  set high [expr {$center + $pair_height / 2.0}]
+  set free [expr {$low > $core_y0 && $high < $core_y1}]
+  foreach pair $pairs {
+    if {$low < [lindex $pair 2] + $clearance && $high > [lindex $pair 1] - $clearance} {
+      set free 0
+    }
+  }
+  if {$free} {
+    lappend pairs [list GROUND $low $high $strap_width $strap_spacing]
+  }
+}
+
+foreach pair [lsort -real -index 1 $pairs] {
+  lassign $pair type low high pair_width pair_spacing
+  add_pdn_stripe -grid core -layer met5 -starts_with $type -width $pair_width -spacing $pair_spacing \
+    -offset [expr {$low + $pair_width / 2.0 - $core_y0}] -pitch [expr {$core_y1 - $core_y0}] -extend_to_boundary
+}
+
+# Macro connections, via4 only
+define_pdn_grid -name sram -macro -cells sky130_sram_2kbyte_1rw1r_32x512_8 -halo {2 2 2 2} -grid_over_boundary
+add_pdn_connect -grid sram -layers {met4 met5}
+
+pdngen
+
+check_power_grid -net VPWR
+check_power_grid -net VGND

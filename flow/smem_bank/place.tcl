@@ -1,0 +1,107 @@
+# smem_bank placement
+
+source flow/common/libraries.tcl
+read_db build/bank/2_floorplan.odb
+read_sdc constraints/smem_bank.sdc
+source flow/common/rc.tcl
+
+# The flow leaves the test controls and the macro owner free, so that repair
+# buffers their nets and the paths of every mode are timed at once. The
+# sign-off modes hold them by case analysis.
+unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis $owner_pin
+
+# Cells kept out of repair: probe and low-power cells as in the platform, and
+# the enable flops, whose scan twins are slow
+set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__sedf*}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# Capture flops
+# Each macro output feeds one capture flop and nothing else. The flop is put
+# beside its pin and held there through global placement, so the dout1 flops
+# stay in the west channel and every dout net stays well under 27.6 fF.
+set halo [expr {round(2.5 * $dbu)}]
+set held {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set macro_box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load ne $iterm} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set flop [[lindex $loads 0] getInst]
+    set pin_box [$iterm getBBox]
+    set flop_width [[$flop getMaster] getWidth]
+    if {[odb::Rect_xMin $pin_box] < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+      set x [expr {[$macro_box xMin] - $halo - $flop_width}]
+    } else {
+      set x [expr {[$macro_box xMax] + $halo}]
+    }
+    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+    set y [expr {[$core yMin] + (([odb::Rect_yMin $pin_box] - [$core yMin]) / $row_height) * $row_height}]
+    $flop setLocation $x $y
+    $flop setPlacementStatus FIRM
+    lappend held $flop
+  }
+}
+puts "place: [llength $held] capture flops held at the macro pins"
+
+# Global placement
+global_placement -timing_driven -density 0.60
+
+foreach flop $held {
+  $flop setPlacementStatus PLACED
+}
+write_db build/bank/3_1_global.odb
+
+# Scan chains
+source flow/smem_bank/scan_stitch.tcl
+
+# Ports and electrical repair
+estimate_parasitics -placement
+buffer_ports -inputs -buffer_cell sky130_fd_sc_hd__buf_2
+buffer_ports -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+
+repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
+repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
+# The gain-based buffering of -pre_placement builds fanout trees for scan_en
+# and test_mode, which plain repair strings into long chains. A second pass
+# with 20% margin clears the slews that it leaves near the limit.
+repair_design -pre_placement
+repair_design -slew_margin 20 -cap_margin 20
+
+# Legalisation
+# conb_1 beside some cells breaks npc.2, so it gets a site of room on each side
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+# Repair estimates take wires straight over the macros, which block met1 to
+# met4, and some buffers land there. Legalising moves them up to 200 um, so
+# the nets are repaired once more from the legal places.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+check_placement -verbose
+
+# Supplies of the new buffers
+global_connect
+
+write_db build/bank/3_place.odb
+
