@@ -11,7 +11,9 @@ all: test
 
 include flow/bank.mk
 include flow/top.mk
+include flow/checks/gate.mk
 -include formal/model.mk
+-include signoff/scripts/checks.mk
 
 # Testbench runs on the RTL, outside the sign-off tool
 sim:

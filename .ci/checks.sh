@@ -28,22 +28,24 @@ verdict() {
 signoff_only() {
   local config=$1 checks=$2 log=build/ci/$(basename "$config" .toml).$3.log
   mkdir -p build/ci
-  signoff run "$config" --only "$checks" 2>&1 | tee "$log"
+  signoff run "$config" -j 8 --only "$checks" --out "build/ci/$(basename "$config" .toml).$3" 2>&1 | tee "$log"
   verdict "$log"
 }
 
 signoff_early() {
   local config=$1 input=$2 log=build/ci/$(basename "$config" .toml).early.log
   mkdir -p build/ci
-  signoff run "$config" --early "$input" 2>&1 | tee "$log"
+  signoff run "$config" -j 8 --early "$input" 2>&1 | tee "$log"
   verdict "$log"
 }
 
 step "reference model" python3 -m pytest -q tests
-step "bank function" signoff_only signoff/smem_bank.toml lock,design,bench function
-step "top function" signoff_only signoff/smem.toml lock,design,bench function
-step "bank flow to global placement" make bank-global
-step "bank early sign-off" signoff_early signoff/smem_bank.toml build/bank/3_1_global.odb
+step "bank function" signoff_only signoff/smem_bank.toml lock,design,bench,coverage,mutants function
+step "top function" signoff_only signoff/smem.toml lock,design,bench,coverage,mutants function
+step "bank flow through placement" make bank-place
+step "bank stage gate" make bank-gate
+step "bank stage gate catches a fault" make bank-gate-fault
+step "bank early sign-off" signoff_early signoff/smem_bank.toml build/bank/3_place.odb
 step "top synthesis" make top-synth
 step "top early sign-off" signoff_early signoff/smem.toml build/top/1_synth.v
 step "bank floorplan targets" make check-floorplan

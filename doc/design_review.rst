@@ -4,9 +4,19 @@ Haskovo-SMEM design review
 The plan was reviewed before design work by reviewers who had no part in it
 and worked only from the requirements and the plan. Each finding is a case
 that was worked through the plan and failed. The plan now carries the fix, and
-each finding names the test or run that covers it. Testbench runs are named
-by their ``test=`` argument. None of these tests and runs exists yet, so every
-entry in the last column is planned.
+each finding names the test or run that covers it. A last table holds a case
+found while the design was integrated.
+
+Testbench runs are named by their ``test=`` argument. ``tb/run_bench.sh``
+builds ``tb/smem_tb.sv`` with its tests in ``tb/smem_tb_tests.svh`` and runs
+all twelve, and all of them pass. The Murphi models of the scheduler and the
+BIST ownership exchange are ``formal/scheduler.m`` and
+``formal/bist_ownership.m``. The floorplan checker (``check-floorplan``) and
+the scan shift simulation (``scan-sim``) are in signoff/scripts/, and the
+stage gate ``flow/checks/stage_gate.tcl`` stops the flow on a placed database
+whose constraints match nothing, whose macros are illegal or whose supplies
+are open. Run records are in runs/. An entry marked planned waits for a later
+stage of the flow.
 
 First review
 ------------
@@ -30,8 +40,8 @@ First review
        laid by script exactly over each ring stripe and across the
        controller. The controller's supply pins are those straps, and the
        top's met5 continues them.
-     - Signoff grid and macros checks on the controller's first floorplan
-       (planned)
+     - The stage gate's supply check on the placed controller, and the
+       sign-off grid and macros checks on the routed controller (planned)
    * - R2
      - The reset synchronisers and pipeline stages are scan flops. Shifting a
        0 through the stage that drives ``u_bank0/rst_n`` clears the whole
@@ -40,8 +50,9 @@ First review
      - While ``test_mode`` is 1 every reset comes from its pin, after the
        synchronisers and pipeline. ``test_mode`` is 0 in ``func`` and
        ``bist``.
-     - Scan shift simulation through every chain, with patterns that hold 0
-       and 1 in the reset stages (planned)
+     - ``scan-sim`` through every chain, with patterns that hold 0 and 1 in
+       the reset stages, on the controller's chains. The top's chains are
+       stitched later (planned).
    * - R3
      - The operation part (45 bits) plus expected data and strobe (33) and a
        march element make 81 or 82 bits. The element cannot be found from
@@ -52,7 +63,7 @@ First review
        expected). The fail record carries no element, and the fail capture
        adds the bank and the delayed element index.
      - ``test=march`` and ``test=march_fault``, which checks every field of
-       each stored record (planned)
+       each stored record
    * - R4
      - cpu0 and cpu1 write bank 0 in one cycle and cpu1's write is queued.
        cpu1 then streams reads to idle banks 1 to 3, each issuing directly,
@@ -63,7 +74,6 @@ First review
        request whose port has nothing waiting.
      - ``test=contention`` with this pattern, which checks order and a bound
        on the write's latency, ``test=latency`` and ``formal/scheduler.m``
-       (planned)
    * - R5
      - In the cycle the scheduler first sees ``test_req[b]``, b's queues are
        empty and a write to b issues directly. The grant is raised in the
@@ -74,7 +84,7 @@ First review
        or issued directly, and the grant waits for a cycle without issue
        to b.
      - ``formal/bist_ownership.m`` with direct issue and
-       ``test=bist_traffic`` (planned)
+       ``test=bist_traffic``
    * - R6
      - Case analysis on the controller's ``bist_own`` port reaches only the
        bank's own register, so both macro drive legs are timed in every mode
@@ -84,9 +94,10 @@ First review
        is timed in ``func`` and ``bist``, each leg in one mode, and the
        select path is covered by an idle macro cycle on each side of an
        ownership change.
-     - The idle-cycle assertion in ``smem_bank`` during
-       ``test=bist_traffic``, and signoff timing of ``func`` and ``bist``
-       (planned)
+     - The idle-cycle assertion in ``smem_bank`` during every testbench run
+       and ``test=bist_traffic``, the stage gate's check that every mode's
+       constraints match, and sign-off timing of ``func`` and ``bist``
+       (planned, placement estimates in ``runs/r02_bank_place.rst``)
    * - R7
      - The core finishes a read and raises its acknowledge at 40 ns,
        ``rst_n`` falls at 60 ns, and the ``clk_reg`` synchroniser still
@@ -97,7 +108,7 @@ First review
        acknowledge path is cleared while the core is in reset. The second
        review refined this (case S4).
      - ``test=reset_core``, which asserts ``rst_n`` in each phase of a
-       register handshake, and ``test=reset_both`` (planned)
+       register handshake, and ``test=reset_both``
    * - R8
      - After R90, ``dout1`` faces away from the logic, 590 to 990 um of route
        away (116 to 170 fF against the 27.6 fF limit), and two ``addr1``
@@ -107,8 +118,9 @@ First review
      - A placement channel of about 30 um on every macro face, with
        ``dout1`` capture flops within about 100 um of each pin and drivers
        within about 10 um of each input pin.
-     - Signoff electrical check of the controller and the floorplan
-       checker's keep-out and channel checks (planned)
+     - ``check-floorplan`` keep-out and channel checks, the capture flop
+       distances in ``runs/r02_bank_place.rst``, and the sign-off
+       electrical check of the routed controller (planned)
    * - R9
      - The plan's units count to about 6,000 to 7,300 cells at depth 8 and
        8,000 to 10,000 at depth 12, so choosing the depth nearest 14,000
@@ -118,31 +130,33 @@ First review
        at the first synthesis, the measured size is recorded, and the
        planned size is corrected if it is still off. Chains are sized from
        the flop count.
-     - First synthesis record in runs/ (planned)
+     - ``runs/r01_queue_depth.rst`` for the controller (depth 12) and
+       ``runs/r03_top_place.rst`` for the top's corrected size
    * - R10
      - At depth 12 the queues alone hold 3,744 flops, over 1,500 per chain
        with three chains per controller.
      - low
      - Four chains per controller and four at the top, 20 in all.
-     - Scan shift simulation and the floorplan checker's chain lengths
-       (planned)
+     - ``check-floorplan`` chain lengths and ``scan-sim`` on the
+       controller, whose chains hold 1,178 or 1,179 flops
+       (``runs/r01_queue_depth.rst``)
    * - R11
      - Four lanes of 79 bits and a 6-bit issue command make 322 request
        bits against the 320 of the requirements.
      - low
      - One issue bit per lane, with the port rule applied alike in the bank
        and in the scheduler's shadow.
-     - The floorplan checker on the controller's pin list, and
+     - ``check-floorplan`` on the controller's pin list, and
        ``test=same_row`` and ``test=contention``, which check every reply
-       when two reads meet at one bank (planned)
+       when two reads meet at one bank
    * - R12
      - About 725 pins on the south edge against 652 met2 tracks in a 300 um
        column.
      - low
      - The center column is planned at 400 um, with pins on met2 and met4
        and the power straps kept out of the pin zone.
-     - The floorplan checker's pin-side check and the first global route
-       record in runs/ (planned)
+     - ``check-floorplan`` pin-side check, ``runs/r03_top_place.rst``, and
+       the first global route record (planned)
 
 Second review
 -------------
@@ -166,7 +180,7 @@ The amended plan was reviewed again and four more cases failed.
      - The core reset's assertion is synchronised as well as its release,
        so the macro controls change only on clock edges and a write in
        flight is done completely or not at all.
-     - ``test=reset_core`` (planned)
+     - ``test=reset_core``
    * - S2
      - A bank grants two accesses but only one write per cycle, and the
        round-robin pointer moves past the last port granted. With ports 0
@@ -175,7 +189,7 @@ The amended plan was reviewed again and four more cases failed.
        granted.
      - medium
      - The pointer moves to just past the first port granted in the cycle.
-     - ``test=fairness`` and ``formal/scheduler.m`` (planned)
+     - ``test=fairness`` and ``formal/scheduler.m``
    * - S3
      - Resetting the ``clk_reg`` domain alone while a write is crossing lets
        its address and data registers clear or reload, and the core then
@@ -184,7 +198,7 @@ The amended plan was reviewed again and four more cases failed.
      - The hold registers have no reset and load only while the crossing is
        idle and the domain is out of reset, so a write already crossing is
        done exactly as requested or not at all.
-     - ``test=reset_reg`` (planned)
+     - ``test=reset_reg``
    * - S4
      - The core reset alone, cleared asynchronously into the ``clk_reg``
        domain, drops ``reg_ack`` between ``clk_reg`` edges into a master that
@@ -194,8 +208,34 @@ The amended plan was reviewed again and four more cases failed.
        ``reg_ack`` changes only on ``clk_reg`` edges. The asynchronous
        clear is kept for ``rst_reg_n`` alone. The core's read-data register
        has no reset, so an acknowledge already crossing brings valid data.
-     - ``test=reset_core`` (planned)
+     - ``test=reset_core``
+
+Found in integration
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 31 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The grant rule as first written waited only for empty shadow queues
+       and no issue to the bank in the same cycle. A request that issued in
+       the cycle before the grant was still a functional access on the macro
+       in the cycle before ``bist_own_q`` rose, and the bank's idle-cycle
+       assertion fired.
+     - medium
+     - The grant also requires that nothing issued to the bank in the
+       previous cycle.
+     - The bank's assertion in every testbench run, and
+       ``test=bist_traffic``
 
 The remaining runs, ``test=workload`` and ``test=regs``, cover normal
 operation that no finding singled out. The workload run also gives the
-activity for power.
+activity for power. The Python reference model ``model/smem_model.py``
+follows the specification, and its 25 tests in ``tests/test_model.py``
+pass.

@@ -3,10 +3,11 @@ Haskovo-SMEM integration notes
 
 Haskovo-SMEM (``smem``) is a 16 KB banked SRAM with four 64-bit requester
 ports, a 32-bit register port and a built-in memory self-test, hardened in
-sky130hd for 75 MHz. It is delivered as one hard block of about 2.1 x 3.4 mm
-with every pin on its south edge. The ports, registers and the behaviour at
-them are specified in "Haskovo-SMEM ports and registers". These notes cover
-what the SoC must provide and what it receives.
+sky130hd for 75 MHz. It is delivered as one hard block of
+2091.16 x 3413.60 um (7.14 mm2) with every pin on its south edge. The ports,
+registers and the behaviour at them are specified in "Haskovo-SMEM ports and
+registers". These notes cover what the SoC must provide and what it
+receives.
 
 Clocks
 ------
@@ -40,9 +41,13 @@ itself, so the SoC needs no reset synchroniser of its own for them.
 
 * Hold each reset low for at least 200 ns with both clocks running. For
   ``rst_n`` that is 15 ``clk`` cycles and 4 ``clk_reg`` cycles.
-* No order is needed between the two resets, at assertion or release.
-* ``<p>_req_ready`` rises 6 or 7 ``clk`` cycles after ``rst_n`` rises, and a
-  request may be offered from the first cycle it is 1.
+* The two resets may be asserted and released in either order.
+* ``<p>_req_ready`` falls 5 or 6 ``clk`` cycles after ``rst_n`` falls and
+  rises 6 or 7 cycles after ``rst_n`` rises. A request may be offered from
+  the first cycle it is 1.
+* The register port accepts an access 2 or 3 ``clk_reg`` cycles after both
+  ``rst_reg_n`` and the core reset have been released. A master may hold
+  ``reg_req`` at 1 through the reset and wait for ``reg_ack``.
 * ``rst_n`` also resets the register port. An access that was under way when
   it fell must be restarted.
 * ``rst_reg_n`` alone leaves the requester ports, the SRAM contents and a
@@ -84,16 +89,23 @@ within them. Every input is driven by a
 
 The minimum input delay is 0 on every port, so an input must not change
 before the clock edge at the pin. Every requester and register output comes
-straight from a register. ``reg_rdata`` is valid while ``reg_ack`` is 1, and
-the register port's pins are synchronous to ``clk_reg``.
+straight from a register. The register port's pins are synchronous to
+``clk_reg``.
+
+A register access takes about 4 ``clk_reg`` cycles plus 3 ``clk`` cycles from
+``reg_req`` to ``reg_ack`` while the core is running, about 240 ns at the
+nominal clocks. The port has no time-out, so a master that needs one must
+provide it. ``reg_rdata`` is loaded at every acknowledge and holds its value
+until the next one.
 
 Pin placement
 -------------
 
-Every pin is on the south edge, in a zone of about 400 um at the middle of
-that edge, on met2 and met4. The requester ports, the register port, clocks,
-resets and scan ports all share it. The pin order is delivered with the LEF
-and should be matched by the SoC's routing channel to the interconnect.
+Every pin is on the south edge, on met2 and met4, within the 400.52 um center
+column at the middle of that edge. The requester ports, the register port,
+clocks, resets and scan ports all share it. The pin order is delivered with
+the LEF and should be matched by the SoC's routing channel to the
+interconnect.
 
 Power
 -----
@@ -162,8 +174,10 @@ Test modes
 
 The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``.
 While ``test_mode`` is 1 every reset is taken straight from its pin, so the
-tester controls ``rst_n`` and ``rst_reg_n`` directly. The chain lengths come
-from scan insertion and are given with the hand-off views.
+tester controls ``rst_n`` and ``rst_reg_n`` directly. Chains 0 to 15 run
+through the bank controllers and hold 1,178 or 1,179 flops each. The lengths
+of the top's chains 16 to 19 come from scan insertion and are given with the
+hand-off views.
 
 Key-on self-test
 ----------------
@@ -174,14 +188,17 @@ needs one write, a status poll and the reads of any failures.
 
 #. Write 0x000000F1 to ``BIST_CTRL`` (index 0x01). This sets ``BANKS`` to all
    four banks and starts the run.
-#. Read ``BIST_STATUS`` (index 0x02) until ``DONE`` (bit 1) is 1. A March C-
-   run takes at most 24,576 ``clk`` cycles, about 328 us.
+#. Read ``BIST_STATUS`` (index 0x02) until ``DONE`` (bit 1) is 1. With the
+   requesters idle, a March C- run over all banks takes 20,488 ``clk``
+   cycles, 273 us at 75 MHz, against the specification's limit of 24,576
+   cycles (328 us). Traffic queued at a bank when the run starts adds its
+   drain time.
 #. If ``FAIL`` (bit 2) is 1, read ``FAIL_COUNT`` (bits [12:8]) and
    ``MACRO_FAIL`` (bits [23:16]), then ``FAIL_LOG0`` (index 0x10) onward for
    as many records as ``FAIL_COUNT`` gives. ``OVERFLOW`` (bit 13) shows that
    more failures were found than stored.
 #. Initialise the memory. The contents of every tested bank are undefined
-   after a run.
+   after a run, and also after a run cut short by ``rst_n``.
 
 Requests to a bank under test wait until the run ends, and they hold up every
 later request of their port. The requesters should therefore stay idle during

@@ -7,7 +7,9 @@ banks by the two low address bits. Each requester has its own request and
 response channel on the core clock ``clk`` (13.333 ns). A 32-bit register port
 on its own clock ``clk_reg`` (50 ns) controls the built-in memory self-test
 (BIST). This document gives what a testbench or an SoC sees at the pins, and
-it is the reference for the checks in the top-level testbench.
+it is the reference for the checks in the top-level testbench
+(``tb/smem_tb.sv``) and for the Python reference model
+(``model/smem_model.py``).
 
 Ports
 -----
@@ -116,7 +118,7 @@ arbitration.
    * - ``reg_rdata``
      - out
      - 32
-     - Read data from a ``clk_reg`` register, valid while ``reg_ack`` is 1,
+     - Read data from a ``clk_reg`` register, loaded at every acknowledge,
        0 after reset
 
 In functional use and during a BIST run, ``test_mode`` and ``scan_en`` are
@@ -150,6 +152,10 @@ must take every response, because the channel has no ready.
 
 The responses of one port return in that port's request order, over all
 banks. Two ports have no order between them.
+
+In every cycle in which ``rsp_valid`` is 0, ``rsp_id`` and ``rsp_rdata`` are 0.
+This holds from the first ``clk`` edge at which the core is in reset, so
+before the first reset the two may be unknown.
 
 A read of a word that has not been written since power-up returns whatever
 the SRAM holds, which the testbench must treat as unknown.
@@ -252,9 +258,9 @@ above (response sample edge minus 7).
        an idle bank and an earlier one waits at a busy bank. The later
        request waits for the earlier one to issue.
    * - A port's request meets a full queue
-     - Each bank holds up to ``QUEUE_DEPTH`` waiting requests per port
-       (planned 8). A request for a bank whose queue for that port is full
-       stays in the port, and the port's later requests wait behind it,
+     - Each bank holds up to 12 waiting requests per port
+       (``QUEUE_DEPTH``). A request for a bank whose queue for that port is
+       full stays in the port, and the port's later requests wait behind it,
        whatever their bank. ``req_ready`` falls once the port's two-entry
        buffer is full. No request is lost.
    * - A request for a bank that BIST has requested or owns
@@ -290,8 +296,7 @@ Description of the iLBX Bus". All its pins are synchronous to ``clk_reg``.
        passes it to the core clock domain and performs it there once
    * - 2
      - Holds ``reg_req`` and the access fields
-     - Raises ``reg_ack``. For a read, ``reg_rdata`` holds the data while
-       ``reg_ack`` is 1.
+     - Loads ``reg_rdata`` and raises ``reg_ack``
    * - 3
      - Takes ``reg_rdata`` and drops ``reg_req``
      -
@@ -302,18 +307,29 @@ Description of the iLBX Bus". All its pins are synchronous to ``clk_reg``.
 The master must hold ``reg_write``, ``reg_addr`` and ``reg_wdata`` from the
 edge at which it raises ``reg_req`` until ``reg_ack`` is 1, because the edge at
 which the access is taken is not visible at the pins. It must not raise
-``reg_req`` again before ``reg_ack`` has fallen. The handshake has no fixed
-length, since the access crosses to ``clk`` and back through two-flop
-synchronisers. A new access is started only when the crossing is idle again,
-and ``reg_ack`` stays 0 until then.
+``reg_req`` again before ``reg_ack`` has fallen. A new access is started only
+when the crossing is idle again, and ``reg_ack`` stays 0 until then.
+
+``reg_rdata`` is loaded at every acknowledge, for a write as well as for a
+read. A read returns the register's value, and a write returns the value the
+register held before the write. ``reg_rdata`` keeps that value after
+``reg_ack`` falls, until the next acknowledge or a reset of the register-port
+domain, which sets it to 0.
+
+The handshake has no fixed length, because the access crosses to ``clk`` and
+back through two-flop synchronisers. With the core running, ``reg_ack`` rises
+about 4 ``clk_reg`` cycles plus 3 ``clk`` cycles after ``reg_req``, about
+240 ns at the nominal clocks. The port has no time-out, so a master that
+needs one must keep its own.
 
 Register map
 ~~~~~~~~~~~~
 
-``reg_addr`` is a word index. Reads of an unmapped index return 0. Writes to
-an unmapped index or to a read-only register are ignored. Writes to
-``BIST_CTRL``, ``BIST_BACKGROUND`` and ``MARCH_ELEMENT0`` to ``MARCH_ELEMENT7``
-are ignored while ``BUSY`` is 1. Every register takes the reset value given
+``reg_addr`` is a word index. Reads of an unmapped index return 0, and
+reserved and unused bits of every register read 0. Writes to an unmapped
+index or to a read-only register are ignored. Writes to ``BIST_CTRL``,
+``BIST_BACKGROUND`` and ``MARCH_ELEMENT0`` to ``MARCH_ELEMENT7`` are ignored
+while ``BUSY`` is 1. Every register takes the reset value given
 here when ``rst_n`` is asserted, and ``rst_reg_n`` alone leaves it unchanged.
 
 .. list-table::
@@ -370,7 +386,8 @@ here when ``rst_n`` is asserted, and ``rst_reg_n`` alone leaves it unchanged.
      - Meaning
    * - [0]
      - ``START``
-     - Writing 1 starts a run. Reads 0.
+     - Writing 1 starts a run on the banks in the ``BANKS`` field of the
+       same write, which is stored as well. Reads 0.
    * - [7:4]
      - ``BANKS``
      - Bank enable mask, bit b for bank b. Reset 0xF.
@@ -412,7 +429,8 @@ here when ``rst_n`` is asserted, and ``rst_reg_n`` alone leaves it unchanged.
    * - [15:0]
      - ``CYCLES``
      - ``clk`` cycles of the last run, from the cycle ``START`` takes effect
-       to the cycle ``DONE`` is set. Saturates at 0xFFFF.
+       to the cycle ``DONE`` is set. Saturates at 0xFFFF. Reads 0 after a
+       run with ``BANKS`` = 0.
 
 .. list-table:: ``MARCH_ELEMENTn``
    :header-rows: 1
@@ -545,8 +563,8 @@ Sequence
 
 A write of 1 to ``START`` clears ``DONE``, ``FAIL``, ``FAIL_COUNT``,
 ``OVERFLOW``, ``MACRO_FAIL`` and the fail log, sets ``BUSY`` and requests every
-bank in ``BANKS``. With ``BANKS`` = 0 the run ends at once with ``DONE`` set
-and nothing tested.
+bank in ``BANKS``. With ``BANKS`` = 0 nothing is tested, ``DONE`` is set in the
+cycle ``START`` takes effect and ``BIST_CYCLES`` reads 0.
 
 Once all requested banks are granted, the engine runs the program four times,
 once for each pair of SRAM and port, in this order:
@@ -568,12 +586,13 @@ then issue again.
 Cycle count
 ~~~~~~~~~~~
 
-A run takes one cycle per operation per row per pass, plus a fixed overhead
-for the grant, the pipeline drain and the release. For March C- that is
-4 x 512 x 10 = 20,480 operation cycles. ``BIST_CYCLES`` of a March C- run over
-all four banks must be at most 24,576, which the testbench reports as
-``FIGURE march_cycles``. With traffic queued at a bank when ``START`` is
-written, the grant waits for that traffic and the count grows accordingly.
+A run takes one cycle per operation per row per pass, plus 8 cycles for the
+grant, the pipeline drain and the release when the tested banks are idle. For
+March C- that is 4 x 512 x 10 = 20,480 operation cycles, and ``BIST_CYCLES``
+reads 20,488 (``test=march``). The limit for a March C- run over all four
+banks is 24,576, which the testbench checks as ``FIGURE march_cycles``. With
+traffic queued at a bank when ``START`` is written, the grant waits for that
+traffic and the count grows by its drain time.
 
 Fail log
 ~~~~~~~~
@@ -582,6 +601,8 @@ Every read is compared in every enabled bank. In each cycle the failures of
 the four banks are taken in bank order 0 to 3. The first 16 are stored in
 ``FAIL_LOG0`` upward in that arrival order. Later failures are not stored and
 set ``OVERFLOW``. ``MACRO_FAIL`` and ``FAIL`` are set by every failure.
+These fields and the log update during the run as the failures arrive, so a
+read while ``BUSY`` is 1 shows the failures found so far.
 
 For example, bit 5 of SRAM 1 in bank 2 is stuck at 0 at row 100, and March C-
 runs on all banks. Row 100 is not inverted (row bits 3 and 0 are both 0), so
@@ -623,10 +644,11 @@ Core reset
 ~~~~~~~~~~
 
 ``rst_n`` is synchronised to ``clk`` for both assertion and release, and all
-core logic enters and leaves reset at the same ``clk`` edge. That edge comes
-at most 6 cycles after ``rst_n`` falls. From it, ``req_ready`` is 0 on every
-port and no response is given. ``req_ready`` rises again 6 or 7 cycles after
-``rst_n`` rises.
+core logic enters and leaves reset at the same ``clk`` edge. ``req_ready``
+falls on every port 5 (or 6) ``clk`` edges after ``rst_n`` falls, and from
+then on no response is given. It rises again 6 (or 7) edges after ``rst_n``
+rises. The alternative counts depend on the phase of ``rst_n`` against
+``clk``.
 
 The effect of ``rst_n`` is:
 
@@ -637,8 +659,8 @@ The effect of ``rst_n`` is:
 * the SRAM contents are kept. No row is changed by the reset itself, because
   the SRAM controls change only on ``clk`` edges.
 * a BIST run is aborted. ``BUSY``, ``DONE``, ``FAIL`` and the fail log are
-  cleared, the banks return to the functional side, and the contents of the
-  banks in ``BANKS`` are undefined, as after any run.
+  cleared and the banks return to the functional side. The contents of the
+  banks that were under test are undefined.
 * every register returns to its reset value, including the march program.
 * a register access in progress is aborted. ``reg_ack`` falls on a
   ``clk_reg`` edge within 3 ``clk_reg`` cycles of ``rst_n`` falling. If an
@@ -667,7 +689,7 @@ Both resets
 
 With both resets asserted, the outcome is that of ``rst_n`` together with
 the register port held idle by ``rst_reg_n``. The two may be asserted and
-released in any order, since neither reset depends on the other's release.
+released in either order, since neither depends on the other's release.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -701,13 +723,14 @@ port wins its slot.
 
 After ``rst_reg_n`` alone, the requester ports have run on without a break.
 
-An access is started at a ``clk_reg`` edge at which the register-port domain
-is out of reset, the crossing is idle and ``reg_req`` is 1. A master may
-therefore raise ``reg_req`` during or right after either reset and wait for
-``reg_ack``. The first access after a reset completes normally, but it can
-take longer than usual while an acknowledge left over from before the reset
-clears. Likewise, an access aborted by ``rst_n`` restarts by itself if the
-master keeps ``reg_req`` at 1.
+The register-port domain leaves reset 2 or 3 ``clk_reg`` cycles after both
+``rst_reg_n`` and the core reset have been released. An access is started at a
+``clk_reg`` edge at which that domain is out of reset, the crossing is idle
+and ``reg_req`` is 1. A master may therefore raise ``reg_req`` during or right
+after either reset and wait for ``reg_ack``. The first access after a reset
+completes normally, but it can take longer than usual while an acknowledge
+left over from before the reset clears. Likewise, an access aborted by
+``rst_n`` restarts by itself if the master keeps ``reg_req`` at 1.
 
 Scan
 ----
@@ -716,5 +739,7 @@ In scan shift ``test_mode`` and ``scan_en`` are 1 and both clocks run at
 40 ns. In capture ``test_mode`` is 1 and ``scan_en`` is 0. ``test_mode`` takes
 every reset directly from its pin, so no flop is reset by the data being
 shifted. The SRAMs are deselected while ``scan_en`` is 1. There are 20
-chains, numbered as ``scan_in`` and ``scan_out``. Their lengths come from scan
-insertion and will be given with the hand-off views.
+chains, numbered as ``scan_in`` and ``scan_out``. Chains 0 to 15 run through
+the bank controllers, bank b owning chains 4b to 4b+3, and each holds 1,178
+or 1,179 flops. Chains 16 to 18 (``clk``) and 19 (``clk_reg``) run through the
+top logic, and their lengths come with the hand-off views.

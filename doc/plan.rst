@@ -37,10 +37,10 @@ Structure
      - ``smem_reg_if`` (``clk_reg``), ``smem_regs`` (``clk``)
      - South edge and die center. Four-phase crossing and register file.
    * - BIST engine
-     -
+     - ``smem_bist_engine``
      - Die center. Runs the march program and drives the test bus.
    * - Fail capture
-     -
+     - ``smem_fail_capture``
      - Die center. Collects fail records, keeps the log and status.
    * - Resets
      - ``smem_reset``
@@ -57,14 +57,15 @@ Bank controller
 ~~~~~~~~~~~~~~~
 
 Inside ``smem_bank`` the work splits into four units. ``smem_bank_queue``
-holds one queue of ``QUEUE_DEPTH`` entries per port and picks what each port
-issues. ``smem_bank_issue`` applies the port rule and drives the functional
-leg of the macro inputs. ``smem_bank_bist`` is the BIST interface unit, which
-maps test addresses and data, drives the test leg and compares read data.
-``smem_bank_read`` holds the read capture registers, the forwarding mux and
-the response register. The two macros are ``u_sram0`` (word bits [31:0]) and
-``u_sram1`` (bits [63:32]), each a ``smem_sram`` with the macro inside as
-``u_macro``. Functional writes use ``wmask`` 4'b1111 on both macros.
+holds one queue of ``QUEUE_DEPTH`` entries per port (12, see Queue depth and
+cell counts) and picks what each port issues. ``smem_bank_issue`` applies the
+port rule and drives the functional leg of the macro inputs.
+``smem_bank_bist`` is the BIST interface unit, which maps test addresses and
+data, drives the test leg and compares read data. ``smem_bank_read`` holds the
+read capture registers, the forwarding mux and the response register. The two
+macros are ``u_sram0`` (word bits [31:0]) and ``u_sram1`` (bits [63:32]), each
+a ``smem_sram`` with the macro inside as ``u_macro``. Functional writes use
+``wmask`` 4'b1111 on both macros.
 
 The bank's copy of ``bist_own`` (``bist_own_q``) selects the leg that drives
 the macro pins. The macros are deselected while ``scan_en`` is 1.
@@ -384,22 +385,30 @@ the engine keeps bank b for as long as it holds ``test_req[b]``.
    stage as the issue bits, so the grant and the last functional access
    cannot reach the bank together.
 #. The engine runs the bank and drops ``test_req[b]`` only once its last
-   operation has passed the compare stage.
-#. The scheduler clears ``bist_own`` through the same stage and drops
-   ``test_gnt[b]``. Functional issue to b can resume in the cycle
-   ``bist_own`` clears.
+   operation has passed the compare stage and the fail capture.
+#. In the first cycle the scheduler sees ``test_req[b]`` low, it clears
+   ``bist_own`` through the same stage and drops ``test_gnt[b]``. Nothing
+   issues to b in that cycle, and functional issue to b resumes in the next
+   one.
+
+The bank compares read data and reports fail records only while its
+``bist_own_q`` is 1, so a functional read can never raise a fail record.
 
 The bank's ``bist_own_q`` switches the macro inputs between the two legs, and
 the timing modes hold it constant (see Clocks and modes). The switch is safe
 only if the macros are deselected in the cycle before and the cycle after
 ``bist_own_q`` changes. Both legs then present a deselect at the edges around
 the change, so the untimed select path cannot matter. An assertion in
-``smem_bank`` checks exactly this. The idle cycle after the change holds because nothing issues in the
-grant cycle and the engine's first operation arrives a cycle later. The idle
-cycle before it is why the grant also waits for a cycle without issue. If the
-last queued request issued in cycle k and the grant came in cycle k+1, that
-request would be on the macro pins in the cycle that ends with
-``bist_own_q`` rising.
+``smem_bank`` checks this in every testbench run. The idle cycle after the
+grant holds because nothing issues in the grant cycle and the engine's first
+operation arrives a cycle later. The idle cycle before it is why the grant
+also waits for a cycle without issue. If the last queued request issued in
+cycle k and the grant came in cycle k+1, that request would be on the macro
+pins in the cycle that ends with ``bist_own_q`` rising. The grant rule as
+first written allowed exactly this, and the bank's assertion caught it in
+simulation. At the release, the engine's last operation has left the macro
+several cycles before ``test_req[b]`` falls, and the cycle without issue at
+the release covers the cycle after ``bist_own_q`` falls.
 
 Clocks and modes
 ----------------
@@ -528,17 +537,20 @@ Floorplan
        | SRAM |            |        |            | SRAM |
        |  x2  |  u_bank2   |        |  u_bank3   |  x2  |
        |      |  (MX)  pins|crossbar|pins (R180) |      |
-       +------+------------+ sched  +------------+------+  channel, 40 um at most
+       +------+------------+ sched  +------------+------+  channel, 27.2 um
        |      |  (R0)  pins| BIST   |pins  (MY)  |      |
        | SRAM |  u_bank0   |        |  u_bank1   | SRAM |
        |  x2  |            | ports  |            |  x2  |
        +-------------------+--------+-------------------+
        south, every top-level pin
 
-Each controller is a 1:2 rectangle, planned at about 830 x 1660 um at 54%
-utilisation, macros included. Its long edge that faces the center column
-carries every signal pin, grouped at the end nearest the die center. The
-opposite long edge holds the two macros.
+Each controller is a 1:2 rectangle of 839.8 x 1679.6 um, macros included.
+Its long edge that faces the center
+column carries every signal pin on met3, grouped at the end nearest the die
+center. In the R0 copy that is the east edge from y = 876 um to 1660 um. A
+pin on a vertical edge needs a horizontal layer, and met2 and met4 are
+vertical in sky130, so met3 is the only choice below met5. The opposite long
+edge holds the two macros.
 
 The macros are turned R90 so that ``din0``, ``dout0`` and ``wmask0`` face the
 logic. The other pins then face away, ``dout1`` and two ``addr1`` bits on the
@@ -557,12 +569,15 @@ north-west) and R180 (``u_bank3``, north-east). Every pin group then faces the
 center column at the end nearest the die center, and one set of port budgets
 holds in all four contexts.
 
-The center column holds the port units and ``smem_reg_if`` at the south edge
-and the scheduler, crossbar, BIST engine and fail capture at the die center.
-It is planned at 400 um for its roughly 725 south-edge pins on met2 and met4,
-with the power straps kept out of the pin zone, and is sized again at the
-first global route. The channel between the two controllers of a column is
-plain and at most 40 um wide. The die is planned at about 2.1 x 3.4 mm.
+The center column is 400.52 um wide (400 um rounded up to whole met4
+tracks) for its 725 south-edge pins on met2 and met4, with the power straps
+kept out of the pin zone. Two exclusive placement regions (fences) hold its
+logic. The south fence takes the port units, ``smem_reg_if`` and
+``smem_regs``, and the center fence takes the scheduler, crossbar, BIST
+engine and fail capture. Each fence is sized from its cells at 35% density.
+The channel between the two controllers of a column is ten rows (27.2 um),
+and a soft blockage keeps it for buffers. The column width is checked again
+at the first global route.
 
 Controllers route signals on met1 to met4 and the top on met1 to met5.
 
@@ -595,15 +610,20 @@ A = (A_macros + A_cells) / U, and a 1:2 outline is W = sqrt(A / 2) by 2W.
   cell, scan flops included).
 * A = 739,077 / 0.54 = 1,368,661 um2, so W = 827 um and 2W = 1,654 um.
 
-We round this to about 830 x 1660 um on the site grid (0.46 x 2.72 um). The
-macro column then takes 30 + 416.54 + 30 = 477 um of the width, leaving about
-353 um for logic, and the macros with their channels take
-30 + 683.1 + 50 + 683.1 + 30 = 1,476 um of the height. The frozen outline
-follows from the cell area of the first synthesis, at the depth chosen there.
+The floorplan script solves the same equation from the synthesised netlist at
+depth 12, with scan flops and taps counted and the core margins added. It
+rounds the width up to 1.7 um, so that the height of twice the width is a
+multiple of the 3.4 um met5 pitch and the mirrored copies keep their pins and
+straps on the top's tracks. The result is exactly 1:2, with utilisation 54% at
+the floorplan and 58% after placement (``runs/r02_bank_place.rst``). The macro
+column takes 30 + 416.54 + 30 = 477 um of the width, leaving about 363 um for
+logic, and the macros with their channels take 30 + 683.1 + 50 + 683.1 + 30 =
+1,476 um of the height.
 
 The controller has 567 signal pins (409 inputs, 158 outputs). On met3
-(0.68 um pitch), one pin on every second track takes 771 um, just under half
-of the long edge, which is the pin zone at the end nearest the die center.
+(0.68 um pitch), one pin on every second track takes 771 um, and the gaps
+between the pin groups bring the pin zone to 784 um, just under half of the
+long edge.
 
 Center column
 ~~~~~~~~~~~~~
@@ -628,11 +648,64 @@ pitch is 0.46 um on met2 and 0.92 um on met4.
 
 At 400 um the column offers 869 met2 and 434 met4 tracks, so the pins take
 56% of them. The rest leaves room for pin spacing, corner avoidance and
-routing access. The column's width is set by its pins, not its cells, since
-about 11,000 top cells fill only about a tenth of 400 x 3,360 um (estimate).
+routing access. The column's width is set by its pins, not its cells. The
+top's 134,758 um2 of synthesised cells fill only about a tenth of the
+column's 400.52 x 3,386.4 um.
 
-The die is then 2 x 830 + 400 = 2,060 um wide and 2 x 1,660 + 40 = 3,360 um
-tall in core, about 2.1 x 3.4 mm (7.1 mm2) with the core margins.
+The core is 2 x 839.8 + 400.52 = 2,080.12 um wide and
+2 x 1,679.6 + 27.2 = 3,386.4 um tall. The die adds 5.52 um at the east and
+west edges, 5.44 um at the north and a pin zone of 21.76 um (eight rows) at
+the south, which gives a die of 2091.16 x 3413.60 um, 7.14 mm2
+(``runs/r03_top_place.rst``).
+
+Queue depth and cell counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``QUEUE_DEPTH`` is set to the depth, from 4 to 12, whose controller comes
+nearest the planned 14,000 cells. The first synthesis settled it
+(``runs/r01_queue_depth.rst``). The ORFS counts include the two macros, the
+clock gates, ties and the buffers of ORFS's own mapping, which a plain Yosys
+mapping leaves out, so the ORFS count is the one that sizes the floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 24 12 12
+
+   * - Depth
+     - Yosys cells
+     - ORFS cells
+     - ORFS logic cells without buffers
+     - Flops
+     - Cell area (um2, tt)
+   * - 4
+     - 4,694
+     - not run
+     - not run
+     - 2,150
+     - 60,003 (Yosys)
+   * - 8
+     - 6,830
+     - 10,719
+     - 10,138
+     - 3,394
+     - 103,351
+   * - 12
+     - 8,861
+     - 13,590
+     - 12,943
+     - 4,714
+     - 135,256
+
+Depth 12 meets the planned size within 3%, so ``QUEUE_DEPTH`` is 12 in
+``smem_pkg``. The plain mapping agrees with the unit estimate of 8,000 to
+10,000 cells at depth 12 in "Haskovo-SMEM design review" (case R9), which
+left out what ORFS adds.
+
+The top's own logic synthesised to 18,367 cells with 3,073 flops and
+134,758 um2 (``runs/r03_top_place.rst``), against the 11,000 cells planned.
+The crossbar (about 5,900 cells) and the scheduler (about 5,500) are larger
+than planned, so the planned top size is corrected to about 18,000 cells.
+That is within the specification's limit of 22,000 cells for the top.
 
 Latency
 ~~~~~~~
@@ -677,55 +750,46 @@ BIST cycle count
 
 March C- has ten operations per row. Over four passes (two macros, two ports)
 of 512 rows that is 4 x 512 x 10 = 20,480 operation cycles, with all banks in
-parallel. Against the limit of 24,576 this leaves 4,096 cycles (17%) for the
-grant, the final drain of the compare pipeline (e to e+5) and the release.
-The fixed part is a few pipeline stages, so nearly all of it is margin. Only
-the grant wait grows, with the functional traffic queued at ``START``.
+parallel. With idle banks the ownership exchange adds 8 cycles: 2 to the
+grant, 5 from the engine's last operation to ``test_req`` low (the drain of
+the compare pipeline and the fail capture), and 1 for the grant to fall. A
+run therefore takes operations + 8 cycles, and ``test=march`` reads 20,488
+from ``BIST_CYCLES``. Against the limit of 24,576 that leaves 4,088 cycles
+(17%) of margin, which only the drain of functional traffic queued at
+``START`` can use up.
 
 Scan chains
 ~~~~~~~~~~~
 
-Flop counts are estimates from the register widths, at ``QUEUE_DEPTH`` D.
+Chain lengths follow from the flop counts. The estimate from the register
+widths at depth 12 was 3,744 queue flops (4 x 12 x 78 bits) and about 850
+for the controller's pipeline and control, which covers the 401-bit input
+register, the stage C metadata, 128 capture flops, the 138-bit response
+register and ``fail_rec``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 20 40
 
    * - Domain
-     - D = 4
-     - D = 8
-     - D = 12
-   * - Controller queues (4 x D x 78 bits)
-     - 1,248
-     - 2,496
-     - 3,744
-   * - Controller pipeline and control (about)
-     - 850
-     - 850
-     - 850
+     - Estimate
+     - As built
+   * - Controller, all flops
+     - 4,594
+     - 4,714 (``runs/r01_queue_depth.rst``)
    * - Controller, per chain (four chains)
-     - 525
-     - 837
      - 1,149
-   * - Top ``clk`` domain (about)
-     - 2,650
-     - 2,860
-     - 3,050
+     - 1,178 or 1,179, stitched by location (``runs/r02_bank_place.rst``)
+   * - Top, ``clk`` and ``clk_reg`` domains
+     - 3,135
+     - 3,073 as synthesised (``runs/r03_top_place.rst``), not yet stitched
    * - Top ``clk``, per chain (three chains)
-     - 883
-     - 953
      - 1,017
-   * - Top ``clk_reg`` domain (one chain)
-     - 85
-     - 85
-     - 85
+     - about 1,000, to be set at stitching
 
-The controller's 850 covers the 401-bit input register, the stage C
-metadata, 128 capture flops, the 138-bit response register and ``fail_rec``.
-The top's count assumes the single lane payload of the scheduler (see
-Pipeline). With a payload copy per bank it would rise by about 940, to about
-1,270 per chain at D = 8. Four controller chains keep D = 12 under 1,200,
-while three would give 1,531.
+Four controller chains keep every chain under 1,200 flops, where three would
+hold 1,571. The top's count relies on the single lane payload of the
+scheduler (see Pipeline). A payload copy per bank would add about 940 flops.
 
 Interface widths
 ~~~~~~~~~~~~~~~~
@@ -748,4 +812,24 @@ a measured value.
 Measured figures
 ----------------
 
-Measured figures are recorded in runs/ as the runs land.
+Each run is recorded in runs/, and ``runs/runs.csv`` lists them. Timing from
+placement uses ideal clocks, placement parasitics and the typical-only macro
+views, so its figures are estimates until the routed sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Record
+     - Result
+   * - ``runs/r01_queue_depth.rst``
+     - Controller synthesis at three depths (see Queue depth and cell counts)
+   * - ``runs/r02_bank_place.rst``
+     - Controller placement. Setup WNS +2.367 ns at ss in ``func`` and
+       ``bist``, hold WNS +0.055 ns at ff, no negative slack.
+   * - ``runs/r03_top_place.rst``
+     - Top placement with views of the placed controller. Setup WNS
+       +1.42 ns at ss, hold WNS +0.23 ns.
+
+The testbench runs (``tb/run_bench.sh``) report 4.00 accesses per cycle and
+a read latency of 8 cycles with a spread of 0 over banks and lanes.

@@ -1,0 +1,66 @@
+# Haskovo-SMEM
+
+Haskovo-SMEM is a 16 KB banked shared SRAM for an automotive zone controller, in sky130hd at
+75 MHz. Four requester ports (two CPU clusters, the DMA and the network engine) reach four bank
+controllers through a crossbar; words interleave over the banks by address bits [1:0]. Each bank
+controller (`smem_bank`, hardened once and placed four times) drives two 512x32
+`sky130_sram_2kbyte_1rw1r_32x512_8` macros as one 512x64 bank, with a twelve-entry queue per
+requester. The top (`smem`) holds the port units, the scheduler and crossbar, the register
+port with its clk_reg crossing, and an in-system memory BIST that runs a march program over every
+macro and both macro ports.
+
+<img src="doc/images/smem_placed.png" alt="smem placed" width="260"> <img src="doc/images/smem_bank_placed.png" alt="smem_bank placed" width="160">
+
+The top as placed (left: controllers in four orientations around the 400 um center column) and
+one bank controller as placed (right: macros on the west edge, logic and pins on the east edge).
+
+## Targets and measured figures
+
+Figures come from the runs named in the last column (records in `runs/`). Timing figures are
+placement estimates with ideal clocks, and every figure that involves the macros rests on their
+typical-only timing views, so all timing here is an estimate. The design is **not signed off**:
+clock trees, routing and the layout checks have not been run yet.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | setup slack at least 0 | bank +2.367 ns, top +1.42 ns | r02, r03 (placement) |
+| hold at ff, 50 ps uncertainty | hold slack at least 0 | bank +0.055 ns, top +0.23 ns | r02, r03 (ideal clocks) |
+| scan shift, 25 MHz | setup slack at least 0 | bank +18.716 ns | r02 |
+| read latency, every bank | at most 8 cycles, spread 0 | 8 cycles, spread 0 | testbench test=latency |
+| peak rate | 4 accesses per cycle | 4.00 | testbench test=workload |
+| ten-operation march over every macro and port | at most 24,576 cycles | 20,488 cycles (March C-) | testbench test=march |
+| controller outline | 1:2 at 54% utilisation | 839.8 x 1679.6 um, 54% at the floorplan, 58% placed | r02 |
+| channels between controllers | at most 40 um | 27.2 um | r03 |
+| layers | bank met1-met4 (met5 supply), top met1-met5 | as set in the flows | r02, r03 |
+| static IR drop | 3% per rail (1.5% per level) | not run | |
+| controller size | about 14,000 cells | 13,590 cells at depth 12 | r01 |
+| top size | about 11,000 cells | 18,367 cells | r03 |
+
+## Building and testing
+
+The tools are the machine's: Yosys, Verilator, OpenROAD and OpenROAD-flow-scripts, KLayout,
+Python 3 with pytest, and the sign-off command `signoff`, which the project needs and does not
+contain. rumur is needed for `make model` only.
+
+| command | what it does |
+|---|---|
+| `make test` | the landing checks (this is what CI runs): reference model tests, testbench, coverage and mutants at both levels, the bank flow through placement with its stage gate, early sign-off at both levels, the floorplan targets |
+| `make sim` | the twelve testbench runs on the RTL (`tb/run_bench.sh`) |
+| `make model` | the Murphi models of the BIST ownership exchange and the scheduler |
+| `make bank-place`, `make top-place` | each level's flow through placement, outputs in `build/` |
+
+`build/` is where every result goes; it starts empty in a fresh checkout.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | the SystemVerilog design, one module per file |
+| `tb/` | the self-checking testbench and the macro model |
+| `model/`, `tests/` | the Python reference model and its tests |
+| `formal/` | the Murphi protocol models |
+| `constraints/` | the SDC of each level, modes func, bist and shift |
+| `flow/` | synthesis configuration and the own OpenROAD stages of each level |
+| `signoff/` | sign-off configurations, locked limits, the pending list and the project's own checks |
+| `doc/` | the plan, the interface specification, the design review and integration notes |
+| `runs/` | the table of runs and a record of each run that decided something |
