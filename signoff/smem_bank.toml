@@ -8,6 +8,12 @@ synth = "build/bank/1_synth.v"
 odb = "build/bank/6_final.odb"
 gds = "build/bank/6_final.gds"
 
+# Bank-level testbench, checks every controller output in every cycle
+[[extra_bench]]
+top = "smem_bank_tb"
+files = ["tb/smem_bank_tb.sv"]
+plusargs = ["+test=traffic +seed=1", "+test=bist +seed=2", "+test=reset +seed=3"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/smem_bank.sdc"]

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Build the smem testbench on the RTL and run every test
+# Build the smem and smem_bank testbenches on the RTL and run every test
 #
 # usage: tb/run_bench.sh [build folder]   (default build/tb_bench, from the project root)
 
@@ -8,41 +8,51 @@ build=${1:-build/tb_bench}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 period_ns=13.333
 mkdir -p "$build"
-
-# Build
-rtl="rtl/smem_pkg.sv $(ls rtl/*.sv | grep -v '/smem_pkg.sv$')"
-verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
-  -Wno-ZERODLY --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-  -j 4 --top-module smem_tb -Itb --Mdir "$build/obj" -o smem_tb \
-  $rtl tb/sram_model.sv "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" tb/smem_tb_pkg.sv tb/smem_tb.sv \
-  > "$build/build.log" 2>&1
-if [ ! -x "$build/obj/smem_tb" ]; then
-  grep -m 5 '%Error' "$build/build.log"
-  echo "build failed, see $build/build.log"
-  exit 1
-fi
-
-# Runs
 passed=0
 failed=0
-while read -r args; do
-  [ -z "$args" ] && continue
-  name=$(echo "$args" | sed 's/+//g; s/ /,/g' | cut -c1-60)
-  log="$build/$name.log"
-  start=$(date +%s%N)
-  "$build/obj/smem_tb" $args +period_ns=$period_ns > "$log" 2>&1
-  milliseconds=$((($(date +%s%N) - start) / 1000000))
-  verdict=$(grep -v '^- \|^FIGURE ' "$log" | grep -v '^\s*$' | tail -n 1)
-  if [ "$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|%Fatal' "$log"; then
-    passed=$((passed + 1))
-    result=PASS
-  else
-    failed=$((failed + 1))
-    result=FAIL
+
+build() {
+  top=$1
+  shift
+  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+    -Wno-ZERODLY --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+    -j 4 --top-module "$top" -Itb --Mdir "$build/$top" -o "$top" \
+    "$@" tb/sram_model.sv "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
+    > "$build/$top.build.log" 2>&1
+  if [ ! -x "$build/$top/$top" ]; then
+    grep -m 5 '%Error' "$build/$top.build.log"
+    echo "build of $top failed, see $build/$top.build.log"
+    exit 1
   fi
-  printf '%-4s %6d ms  %s\n' "$result" "$milliseconds" "$args"
-  grep '^FIGURE \|BENCH FAIL' "$log" | grep -v '^FIGURE cycles' | head -n 5 | sed 's/^/       /'
-done <<EOF
+}
+
+# One run for each line on standard input
+run() {
+  top=$1
+  while read -r args; do
+    [ -z "$args" ] && continue
+    name=$(echo "$top $args" | sed 's/+//g; s/ /,/g' | cut -c1-60)
+    log="$build/$name.log"
+    start=$(date +%s%N)
+    "$build/$top/$top" $args +period_ns=$period_ns > "$log" 2>&1
+    milliseconds=$((($(date +%s%N) - start) / 1000000))
+    verdict=$(grep -v '^- \|^FIGURE ' "$log" | grep -v '^\s*$' | tail -n 1)
+    if [ "$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|%Fatal' "$log"; then
+      passed=$((passed + 1))
+      result=PASS
+    else
+      failed=$((failed + 1))
+      result=FAIL
+    fi
+    printf '%-4s %6d ms  %s %s\n' "$result" "$milliseconds" "$top" "$args"
+    grep '^FIGURE \|BENCH FAIL' "$log" | grep -v '^FIGURE cycles' | head -n 5 | sed 's/^/       /'
+  done
+}
+
+# Top level
+top_rtl="rtl/smem_pkg.sv $(ls rtl/*.sv | grep -v '/smem_pkg.sv$')"
+build smem_tb $top_rtl tb/smem_tb_pkg.sv tb/smem_tb.sv
+run smem_tb <<EOF
 +test=workload
 +test=latency
 +test=contention +seed=3
@@ -55,6 +65,16 @@ done <<EOF
 +test=reset_core +seed=10 +stuck_path=u_bank1.u_sram0 +stuck_row=100 +stuck_bit=7 +stuck_value=1
 +test=reset_reg +seed=11
 +test=reset_both +seed=12
+EOF
+
+# Bank controller alone
+bank_rtl="rtl/smem_pkg.sv rtl/smem_clock_gate.sv rtl/smem_sram.sv rtl/smem_bank_queue.sv rtl/smem_bank_issue.sv
+  rtl/smem_bank_bist.sv rtl/smem_bank_read.sv rtl/smem_bank.sv"
+build smem_bank_tb $bank_rtl tb/smem_bank_tb.sv
+run smem_bank_tb <<EOF
++test=traffic +seed=1
++test=bist +seed=2
++test=reset +seed=3
 EOF
 
 echo "$passed passed, $failed failed"

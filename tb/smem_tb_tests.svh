@@ -385,6 +385,38 @@
       background_value = value;
     end
 
+    // Fields changed after the capture edge
+    // The core takes a request within three clk cycles, before the next clk_reg edge at
+    // 50 ns, so clk_reg runs at 20 ns here. The crossing does not depend on the clock
+    // ratio, and a reload of the hold registers during the access then reaches the core.
+    reg_period_ns = 20.0;
+    for (int k = 0; k < 2; k++) begin
+      bit acked;
+      logic [31:0] value = random32();
+      repeat (8) reg_sync();
+      if (k == 0)
+        reg_begin(1'b1, REG_BIST_BACKGROUND, value);
+      else
+        reg_begin(1'b0, REG_ID, value);
+      reg_sync();
+      reg_write = k == 0;
+      reg_addr = REG_MARCH_ELEMENT + 8'd7;
+      reg_wdata = ~value;
+      reg_complete(data, acked);
+      if (k == 0 && data !== background_value)
+        fail($sformatf("BIST_BACKGROUND write with fields changed after capture returns %08h, expected %08h",
+                       data, background_value));
+      if (k == 1 && data !== ID_VALUE)
+        fail($sformatf("ID read with fields changed after capture returns %08h", data));
+      if (k == 0)
+        background_value = value;
+    end
+    reg_period_ns = 50.0;
+    repeat (4) reg_sync();
+    reg_expect(REG_BIST_BACKGROUND, '1, background_value, "BIST_BACKGROUND written with fields changed after capture");
+    reg_expect(REG_MARCH_ELEMENT + 8'd7, MARCH_MASK, 32'(march_values[7]),
+               "MARCH_ELEMENT7 after accesses whose fields changed after capture");
+
     // BANKS = 0 ends the run at once
     reg_write_word(REG_BIST_CTRL, 32'h0000_0000);
     reg_write_word(REG_BIST_CTRL, 32'h0000_0001);
