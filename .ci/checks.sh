@@ -49,6 +49,7 @@ step "bank early sign-off" signoff_early signoff/smem_bank.toml build/bank/3_pla
 step "top synthesis" make top-synth
 step "top early sign-off" signoff_early signoff/smem.toml build/top/1_synth.v
 step "bank floorplan targets" make check-floorplan
+step "floorplan check catches a fault" make check-floorplan-fault
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
