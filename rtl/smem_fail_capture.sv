@@ -1,6 +1,8 @@
 // Fail capture: first 16 records, per-macro fail bits and overflow.
-// Records arriving in one cycle are taken in bank order 0 to 3. Only the banks
-// of the run count, because every bank sees the broadcast compare part.
+// The banks' records and the element number are registered first, beside the
+// die center, because the banks sit up to a millimetre away. Records that
+// arrive in one cycle are then taken in bank order 0 to 3. Only the banks of
+// the run count, because every bank sees the broadcast compare part.
 module smem_fail_capture
   import smem_pkg::*;
 (
@@ -24,6 +26,10 @@ module smem_fail_capture
 
   localparam int LOG_DEPTH = 16;
 
+  logic [BANKS-1:0]                rec_valid;
+  logic [BANKS-1:0][FAIL_BITS-1:0] rec;
+  logic [2:0]                      rec_element;
+
   logic [BANKS-1:0]             arrived;
   logic [BANKS-1:0][4:0]        slot;
   logic [BANKS-1:0]             stored;
@@ -31,6 +37,22 @@ module smem_fail_capture
   logic [4:0]                   count_next;
   logic                         lost;
   logic [2*BANKS-1:0]           macro_hit;
+
+  // Input register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rec_valid <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        rec_valid[b] <= fail_rec[b][FR_VALID];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rec         <= fail_rec;
+    rec_element <= element;
+  end
 
   // Slot of each record
   always_comb begin
@@ -40,18 +62,18 @@ module smem_fail_capture
     lost       = 1'b0;
     macro_hit  = '0;
     for (int b = 0; b < BANKS; b++) begin
-      arrived[b] = capture && banks[b] && fail_rec[b][FR_VALID];
+      arrived[b] = capture && banks[b] && rec_valid[b];
       slot[b]    = position;
       stored[b]  = arrived[b] && position < 5'(LOG_DEPTH);
-      record[b]  = {element, 2'(b), fail_rec[b][FR_LANES +: 4], fail_rec[b][FR_ROW +: ROW_BITS],
-                    fail_rec[b][FR_PORT], fail_rec[b][FR_MACRO]};
+      record[b]  = {rec_element, 2'(b), rec[b][FR_LANES +: 4], rec[b][FR_ROW +: ROW_BITS],
+                    rec[b][FR_PORT], rec[b][FR_MACRO]};
       if (arrived[b]) begin
         if (position < 5'(LOG_DEPTH)) begin
           position = position + 5'd1;
         end else begin
           lost = 1'b1;
         end
-        macro_hit[2*b + int'(fail_rec[b][FR_MACRO])] = 1'b1;
+        macro_hit[2*b + int'(rec[b][FR_MACRO])] = 1'b1;
       end
     end
     count_next = position;
