@@ -1,0 +1,116 @@
+# The project's own checks beside the sign-off command, with a bad input for each
+
+CHECKS := build/checks
+CHECK_SCRIPTS := signoff/scripts
+CHECK_TIME := timeout 180
+CHECK_OPENROAD := openroad -no_init -no_splash -exit -python
+# The scripts import each other, and no bytecode cache belongs in the source tree
+export PYTHONDONTWRITEBYTECODE := 1
+
+SCAN_DB ?= build/bank/3_place.odb
+SCAN_NETLIST ?= $(CHECKS)/bank_place.v
+SCAN_TOP ?= smem_bank
+SCAN_CHAINS ?= 4
+
+.PHONY: check-floorplan check-floorplan-top check-floorplan-fault scan-sim scan-sim-top scan-sim-fault \
+	xcheck xcheck-fault targets targets-fault flat-timing flat-timing-fault own-checks own-faults
+
+# A bad input must fail with status 1 (not a crash) and on the row named by its pattern
+define expect_failure
+	status=0; $(1) > $(2) 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -Eq '$(3)' $(2); then \
+		tail -n 30 $(2); echo "$@: the bad input was not caught (status $$status), see $(2)"; exit 1; \
+	fi; \
+	echo "$@: the bad input fails as it should ($(2))"
+endef
+
+# Floorplan and scan targets
+check-floorplan:
+	mkdir -p $(CHECKS)
+	$(CHECK_TIME) $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/floorplan_check.py --level bank \
+		--report $(CHECKS)/floorplan_bank.rpt
+
+check-floorplan-top:
+	mkdir -p $(CHECKS)
+	$(CHECK_TIME) $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/floorplan_check.py --level top \
+		--report $(CHECKS)/floorplan_top.rpt
+
+check-floorplan-fault:
+	mkdir -p $(CHECKS)/faults
+	$(CHECK_TIME) $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/turn_macro.py build/bank/3_place.odb \
+		$(CHECKS)/faults/bank_macro_r0.odb
+	$(call expect_failure,$(CHECK_TIME) $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/floorplan_check.py \
+		--db $(CHECKS)/faults/bank_macro_r0.odb,$(CHECKS)/faults/floorplan_macro.log,u_sram0/u_macro orientation +R0 .*FAIL)
+	printf 'set_routing_layers -signal met1-met5\n' > $(CHECKS)/faults/routing_layers.tcl
+	$(call expect_failure,$(CHECK_TIME) $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/floorplan_check.py \
+		--settings $(CHECKS)/faults/routing_layers.tcl,$(CHECKS)/faults/floorplan_layers.log,routing setting .* met5 .*FAIL)
+
+# Scan shift simulation
+$(CHECKS)/bank_place.v: build/bank/3_place.odb $(CHECK_SCRIPTS)/write_netlist.py
+	mkdir -p $(CHECKS)
+	$(CHECK_TIME) $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/write_netlist.py $< $@
+
+scan-sim: $(SCAN_NETLIST)
+	$(CHECK_TIME) python3 $(CHECK_SCRIPTS)/scan_sim.py --netlist $(SCAN_NETLIST) --top $(SCAN_TOP) \
+		--chains $(SCAN_CHAINS) --work $(CHECKS)/scan_sim --report $(CHECKS)/scan_sim.rpt
+
+$(CHECKS)/top_place.v: build/top/3_place.odb $(CHECK_SCRIPTS)/write_netlist.py
+	mkdir -p $(CHECKS)
+	$(CHECK_TIME) $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/write_netlist.py $< $@
+
+# The top's chains 0 to 15 pass through the banks, so the bank netlist goes in too
+scan-sim-top: $(CHECKS)/top_place.v $(CHECKS)/bank_place.v
+	$(CHECK_TIME) python3 $(CHECK_SCRIPTS)/scan_sim.py --netlist $^ --top smem --chains 20 \
+		--work $(CHECKS)/scan_sim_top --report $(CHECKS)/scan_sim_top.rpt
+
+scan-sim-fault: $(CHECKS)/bank_place.v
+	mkdir -p $(CHECKS)/faults
+	python3 $(CHECK_SCRIPTS)/break_chain.py $< $(CHECKS)/faults/bank_broken_chain.v --chain 1
+	$(call expect_failure,$(CHECK_TIME) python3 $(CHECK_SCRIPTS)/scan_sim.py --netlist \
+		$(CHECKS)/faults/bank_broken_chain.v --chains 4 --work $(CHECKS)/faults/scan_sim,$(CHECKS)/faults/scan_sim.log,^chain 1 .* [1-9][0-9]* of [0-9]+ bits wrong.*FAIL)
+
+# Four-state reset simulation
+xcheck:
+	$(CHECK_TIME) python3 $(CHECK_SCRIPTS)/xcheck.py --work $(CHECKS)/xcheck --report $(CHECKS)/xcheck.rpt
+
+# One clock period of reset leaves the outputs unknown after the release
+xcheck-fault:
+	mkdir -p $(CHECKS)/faults
+	$(call expect_failure,$(CHECK_TIME) python3 $(CHECK_SCRIPTS)/xcheck.py --reset-ns 13.333 \
+		--work $(CHECKS)/faults/xcheck,$(CHECKS)/faults/xcheck.log,_req_ready .*unknown.*FAIL)
+
+# Targets of the specification
+targets:
+	mkdir -p $(CHECKS)
+	$(CHECK_TIME) $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/targets.py --work $(CHECKS)/targets \
+		--report $(CHECKS)/targets.rpt
+
+targets-fault:
+	mkdir -p $(CHECKS)/faults
+	printf 'set_max_transition 0.05 -clock_path [all_clocks]\n' > $(CHECKS)/faults/clock_slew.sdc
+	$(call expect_failure,$(CHECK_TIME) $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/targets.py \
+		--extra-sdc $(CHECKS)/faults/clock_slew.sdc --work $(CHECKS)/faults/targets,$(CHECKS)/faults/targets.log,clock-pin slew .*pins over.*FAIL)
+
+# Flat timing across both levels
+flat-timing:
+	$(CHECK_TIME) python3 $(CHECK_SCRIPTS)/flat_timing.py --work $(CHECKS)/flat --report $(CHECKS)/flat_timing.rpt
+
+# Half of the bank's nets without parasitics
+flat-timing-fault:
+	mkdir -p $(CHECKS)/faults/bank_spef
+	$(CHECK_TIME) python3 $(CHECK_SCRIPTS)/flat_timing.py --export-only --work $(CHECKS)/faults/flat
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+		python3 $(CHECK_SCRIPTS)/cut_spef.py $(CHECKS)/faults/flat/smem_bank/$$corner.spef \
+			$(CHECKS)/faults/bank_spef/$$corner.spef; \
+	done
+	$(call expect_failure,$(CHECK_TIME) python3 $(CHECK_SCRIPTS)/flat_timing.py --modes func --ideal-clocks \
+		--bank-netlist $(CHECKS)/faults/flat/smem_bank.v --bank-spef-dir $(CHECKS)/faults/bank_spef \
+		--top-netlist $(CHECKS)/faults/flat/smem.v --top-spef-dir $(CHECKS)/faults/flat/smem \
+		--work $(CHECKS)/faults/flat,$(CHECKS)/faults/flat_timing.log,func parasitics .*FAIL)
+
+# Every check runs even when an earlier one fails
+own-checks:
+	$(MAKE) -k check-floorplan check-floorplan-top scan-sim scan-sim-top xcheck targets flat-timing
+
+own-faults:
+	$(MAKE) -k check-floorplan-fault scan-sim-fault xcheck-fault targets-fault flat-timing-fault
