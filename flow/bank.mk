@@ -44,3 +44,64 @@ $(BANK_BUILD)/3_place.odb: $(BANK_BUILD)/2_floorplan.odb $(BANK_COMMON) \
 	done
 	BANK_DB=$@ BANK_IMAGE=$(BANK_BUILD)/3_place.png QT_QPA_PLATFORM=offscreen \
 		$(BANK_OPENROAD) $(BANK_FLOW)/image.tcl > $(BANK_BUILD)/3_place_image.log 2>&1
+
+# Clock tree, routing, final database and hand-off views
+
+BANK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+BANK_LIBERTY := $(foreach corner,$(BANK_CORNERS),$(BANK_BUILD)/views/smem_bank_$(corner).lib)
+BANK_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+BANK_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	$(BANK_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+.PHONY: bank bank-cts bank-route bank-final bank-views
+
+bank: bank-final bank-views
+bank-cts: $(BANK_BUILD)/4_cts.odb
+bank-route: $(BANK_BUILD)/5_route.odb
+bank-final: $(BANK_BUILD)/6_final.gds
+bank-views: $(BANK_LIBERTY) $(BANK_BUILD)/views/smem_bank.lef $(BANK_BUILD)/7_clock.log
+
+$(BANK_BUILD)/4_cts.odb: $(BANK_BUILD)/3_place.odb $(BANK_COMMON) \
+		$(BANK_FLOW)/load.tcl $(BANK_FLOW)/cts.tcl $(BANK_FLOW)/clock_report.tcl
+	BANK_DB=$< $(BANK_TIME) $(BANK_OPENROAD) $(BANK_FLOW)/cts.tcl > $(BANK_BUILD)/4_cts.log 2>&1 \
+		|| (tail -20 $(BANK_BUILD)/4_cts.log; exit 1)
+	BANK_DB=$@ $(BANK_OPENROAD) $(BANK_FLOW)/clock_report.tcl > $(BANK_BUILD)/4_cts_clock.log 2>&1
+
+# Global routing is its own step, so that overflow is seen before the long detailed route
+$(BANK_BUILD)/5_1_grt.odb: $(BANK_BUILD)/4_cts.odb $(BANK_COMMON) $(BANK_FLOW)/load.tcl $(BANK_FLOW)/global_route.tcl
+	BANK_DB=$< BANK_TREE=1 $(BANK_TIME) $(BANK_OPENROAD) $(BANK_FLOW)/global_route.tcl \
+		> $(BANK_BUILD)/5_1_grt.log 2>&1 || (tail -20 $(BANK_BUILD)/5_1_grt.log; exit 1)
+
+$(BANK_BUILD)/5_route.odb: $(BANK_BUILD)/5_1_grt.odb $(BANK_FLOW)/detail_route.tcl
+	$(BANK_TIME) $(BANK_OPENROAD) $(BANK_FLOW)/detail_route.tcl > $(BANK_BUILD)/5_route.log 2>&1 \
+		|| (tail -20 $(BANK_BUILD)/5_route.log; exit 1)
+
+$(BANK_BUILD)/6_final.odb $(BANK_BUILD)/6_final.def $(BANK_BUILD)/6_final.v &: \
+		$(BANK_BUILD)/5_route.odb $(BANK_FLOW)/final.tcl
+	$(BANK_TIME) $(BANK_OPENROAD) $(BANK_FLOW)/final.tcl > $(BANK_BUILD)/6_final.log 2>&1 \
+		|| (tail -20 $(BANK_BUILD)/6_final.log; exit 1)
+
+# The .lyt finds its LEFs relative to the DEF's folder, so it is written for build/bank
+$(BANK_BUILD)/klayout.lyt: $(BANK_LEFS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt --output $@ \
+		--lef-files $(BANK_LEFS) --reference-dir $(BANK_BUILD)
+
+$(BANK_BUILD)/6_final.gds: $(BANK_BUILD)/6_final.def $(BANK_BUILD)/klayout.lyt
+	$(BANK_TIME) klayout -zz -rd design_name=smem_bank -rd in_def=$(BANK_BUILD)/6_final.def \
+		-rd in_files="$(BANK_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+		-rd tech_file=$(BANK_BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
+		> $(BANK_BUILD)/6_gds.log 2>&1 || (tail -20 $(BANK_BUILD)/6_gds.log; exit 1)
+
+$(BANK_BUILD)/views/smem_bank_%.lib: $(BANK_BUILD)/6_final.odb $(BANK_FLOW)/views.tcl constraints/smem_bank.sdc
+	BANK_CORNER=$* $(BANK_TIME) $(BANK_OPENROAD) $(BANK_FLOW)/views.tcl > $(BANK_BUILD)/7_views_$*.log 2>&1 \
+		|| (tail -20 $(BANK_BUILD)/7_views_$*.log; exit 1)
+
+# The typical session also writes the abstract
+$(BANK_BUILD)/views/smem_bank.lef: $(BANK_BUILD)/views/smem_bank_tt_025C_1v80.lib ;
+
+$(BANK_BUILD)/7_clock.log: $(BANK_BUILD)/views/smem_bank_tt_025C_1v80.lib $(BANK_FLOW)/clock_report.tcl
+	BANK_DB=$(BANK_BUILD)/6_final.odb BANK_SPEF=$(BANK_BUILD)/views/smem_bank_tt_025C_1v80.spef \
+		$(BANK_OPENROAD) $(BANK_FLOW)/clock_report.tcl > $@ 2>&1

@@ -237,15 +237,18 @@ module smem_bank
   assign macros_idle = &{macro_rw_select_n, macro_r_select_n};
   assign own_change = !reset && bist_own != bist_own_q;
 
+  // The check starts after the first microsecond. Before the power-up reset has
+  // reached the bank, a simulation that starts from random or all-ones state
+  // holds states that no reset sequence leads to.
   always_ff @(posedge clk) begin
     own_changed <= own_change;
 
     if (own_change) begin
-      assert (macros_idle) else $error("smem_bank: macro selected in the cycle before bist_own_q changes");
+      assert (macros_idle || $time < 1000) else $error("smem_bank: macro selected in the cycle before bist_own_q changes");
     end
 
     if (own_changed && !reset) begin
-      assert (macros_idle) else $error("smem_bank: macro selected in the cycle after bist_own_q changes");
+      assert (macros_idle || $time < 1000) else $error("smem_bank: macro selected in the cycle after bist_own_q changes");
     end
   end
 

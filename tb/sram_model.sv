@@ -52,13 +52,34 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     return result;
   endfunction
 
-  function automatic bit contains(input string text, input string pattern);
-    if (pattern.len() == 0 || pattern.len() > text.len())
+  // A flattened netlist renames instances (u_sram1 may become u_u_sram1.u_macro),
+  // so each dotted part of the pattern is searched for in turn along the path.
+  function automatic bit contains_in_order(input string text, input string pattern);
+    string part = "";
+    int from = 0;
+    string rest;
+    if (pattern.len() == 0)
       return 0;
-    for (int i = 0; i + pattern.len() <= text.len(); i++)
-      if (text.substr(i, i + pattern.len() - 1) == pattern)
-        return 1;
-    return 0;
+    for (int i = 0; i <= pattern.len(); i++) begin
+      if (i == pattern.len() || pattern[i] == ".") begin
+        if (part.len() > 0) begin
+          bit found = 0;
+          rest = text.substr(from, text.len() - 1);
+          for (int j = 0; j + part.len() <= rest.len(); j++)
+            if (rest.substr(j, j + part.len() - 1) == part) begin
+              from = from + j + part.len();
+              found = 1;
+              break;
+            end
+          if (!found)
+            return 0;
+        end
+        part = "";
+      end else begin
+        part = {part, pattern.substr(i, i)};
+      end
+    end
+    return 1;
   endfunction
 
   initial begin
@@ -73,7 +94,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     for (int k = 0; k < MAX_FAULTS; k++) begin
       prefix = (k == 0) ? "stuck" : $sformatf("stuck%0d", k);
       if ($value$plusargs({prefix, "_path=%s"}, pattern)
-          && contains(path, normalise(pattern))) begin
+          && contains_in_order(path, normalise(pattern))) begin
         row = 0;
         bit_index = 0;
         value = 0;

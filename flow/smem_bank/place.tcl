@@ -63,8 +63,28 @@ foreach macro [$block getInsts] {
 }
 puts "place: [llength $held] capture flops held at the macro pins"
 
+# Pin escape
+# Every signal pin enters on met3 from the east edge, one on every second
+# track. With the lane registers packed against the edge, global routing
+# overflowed on met3 and met1 in the 40 um next to the pins, so that strip is
+# blocked softly over the pin span. Port buffers can still be legalised there.
+set pin_low [expr {[$core yMax]}]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set pin_low [expr {min($pin_low, [[$bpin getBBox] yMin])}]
+  }
+}
+set strip [expr {round(40.0 * $dbu)}]
+set escape [odb::dbBlockage_create $block \
+  [expr {[$core xMax] - $strip}] [expr {$pin_low - $strip}] [$core xMax] [$core yMax]]
+$escape setSoft
+
 # Global placement
-global_placement -timing_driven -density 0.60
+# At a density of 0.60 the lane registers and queues were packed into a strip
+# 140 um wide along the pin edge, and global routing overflowed there by 4,300
+# tracks, two thirds of them horizontal. A lower density and routability mode
+# spread them toward the die center.
+global_placement -timing_driven -routability_driven -density 0.42
 
 foreach flop $held {
   $flop setPlacementStatus PLACED
