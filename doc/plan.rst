@@ -809,6 +809,18 @@ inside the controller add, so the 3% per rail is split 1.5% to each level
 sustained workload run. The macro figure is an assumption of the limits, not
 a measured value.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``e9c1832``. From here on an RTL change needs a
+reason from a report, a review or a failing test, recorded in its commit and in
+runs/. At freeze the controller synthesises to 13,590 cells with 135,185 um2 of
+standard-cell area (704,262 um2 with the two macros), and the scan flops and
+taps bring the floorplan's cell and macro area to 746,860 um2. At 54%
+utilisation, with the two macros counted, that fixes the controller's 1:2
+outline at 839.8 x 1679.6 um, a die area of 1,410,528 um2 (core
+1,384,400 um2). The outline is not changed by later layout work.
+
 Measured figures
 ----------------
 
@@ -830,6 +842,10 @@ views, so its figures are estimates until the routed sign-off.
    * - ``runs/r03_top_place.rst``
      - Top placement with views of the placed controller. Setup WNS
        +1.42 ns at ss, hold WNS +0.23 ns.
+   * - ``runs/r04_bank_route.rst``
+     - Controller to GDS and a whole sign-off run. Setup +0.983 ns at ss,
+       hold +0.114 ns at ff, LVS and equivalence pass. Routing and DRC
+       markers remain at the macro pin faces.
 
 The testbench runs (``tb/run_bench.sh``) report 4.00 accesses per cycle and
 a read latency of 8 cycles with a spread of 0 over banks and lanes.

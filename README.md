@@ -16,25 +16,30 @@ one bank controller as placed (right: macros on the west edge, logic and pins on
 
 ## Targets and measured figures
 
-Figures come from the runs named in the last column (records in `runs/`). Timing figures are
-placement estimates with ideal clocks, and every figure that involves the macros rests on their
-typical-only timing views, so all timing here is an estimate. The design is **not signed off**:
-clock trees, routing and the layout checks have not been run yet.
+Figures come from the runs named in the last column (records in `runs/`). The controller figures
+come from its routed layout and a whole sign-off run; the top figures are still placement
+estimates with ideal clocks. Every figure that involves the macros rests on their typical-only
+timing views, so all timing here is an estimate. The design is **not signed off**: the open
+items stand in `signoff/pending` with their figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | setup slack at least 0 | bank +2.367 ns, top +1.42 ns | r02, r03 (placement) |
-| hold at ff, 50 ps uncertainty | hold slack at least 0 | bank +0.055 ns, top +0.23 ns | r02, r03 (ideal clocks) |
-| scan shift, 25 MHz | setup slack at least 0 | bank +18.716 ns | r02 |
+| core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | setup slack at least 0 | bank +0.983 ns (routed), top +1.42 ns (placed) | r04, r03 |
+| hold at ff, 50 ps uncertainty | hold slack at least 0 | bank +0.114 ns (routed), top +0.23 ns (ideal clocks) | r04, r03 |
+| scan shift, 25 MHz | setup slack at least 0 | bank: met in the shift mode of the sign-off run | r04 |
 | read latency, every bank | at most 8 cycles, spread 0 | 8 cycles, spread 0 | testbench test=latency |
 | peak rate | 4 accesses per cycle | 4.00 | testbench test=workload |
 | ten-operation march over every macro and port | at most 24,576 cycles | 20,488 cycles (March C-) | testbench test=march |
-| controller outline | 1:2 at 54% utilisation | 839.8 x 1679.6 um, 54% at the floorplan, 58% placed | r02 |
+| controller outline | 1:2 at 54% utilisation | 839.8 x 1679.6 um, 54% at the floorplan | r02, RTL freeze |
 | channels between controllers | at most 40 um | 27.2 um | r03 |
-| layers | bank met1-met4 (met5 supply), top met1-met5 | as set in the flows | r02, r03 |
-| static IR drop | 3% per rail (1.5% per level) | not run | |
+| layers | bank met1-met4 (met5 supply), top met1-met5 | bank routed on met1-met4 | r04 |
+| static IR drop | 1.5% per level | bank 0.07% (fed from every met5 pin, optimistic) | r04 |
 | controller size | about 14,000 cells | 13,590 cells at depth 12 | r01 |
-| top size | about 11,000 cells | 18,367 cells | r03 |
+| top size | about 11,000 cells | 18,367 cells (plan corrected to about 18,000) | r03 |
+
+RTL freeze: commit `e9c1832`. The controller's standard-cell area at freeze is 135,185 um2
+(704,262 um2 with its two macros), and 54% utilisation gives the 1:2 outline of 839.8 x 1679.6 um,
+1,410,528 um2 of die.
 
 ## Building and testing
 
