@@ -84,6 +84,9 @@ $escape setSoft
 # 140 um wide along the pin edge, and global routing overflowed there by 4,300
 # tracks, two thirds of them horizontal. A lower density and routability mode
 # spread them toward the die center.
+# Signals stay on met1 to met4, and the placer's congestion estimate must see
+# the same layers as the router.
+set_routing_layers -signal met1-met4 -clock met3-met4
 global_placement -timing_driven -routability_driven -density 0.42
 
 foreach flop $held {
