@@ -9,10 +9,11 @@ requester. The top (`smem`) holds the port units, the scheduler and crossbar, th
 port with its clk_reg crossing, and an in-system memory BIST that runs a march program over every
 macro and both macro ports.
 
-<img src="doc/images/smem_placed.png" alt="smem placed" width="260"> <img src="doc/images/smem_bank_placed.png" alt="smem_bank placed" width="160">
+<img src="doc/images/smem_placed.png" alt="smem placed" width="260"> <img src="doc/images/smem_bank_routed.png" alt="smem_bank routed" width="160">
 
 The top as placed (left: controllers in four orientations around the 400 um center column) and
-one bank controller as placed (right: macros on the west edge, logic and pins on the east edge).
+one bank controller as routed (right: macros on the west edge, logic and pins on the east edge;
+picture made by `flow/smem_bank/image.tcl` from `build/bank/6_final.odb`).
 
 ## Targets and measured figures
 
