@@ -11,19 +11,28 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     WORK_HOME=$(TOP_BUILD)
 
 # Inputs of the own stages
+# The bank's final views replace the ones written from its placed database as
+# soon as all of them exist. The bank abstract gets a run-time copy with a gate
+# area on every input pin, because OpenROAD's abstract has no antenna values.
 TOP_NETLIST ?= $(TOP_BUILD)/results/sky130hd/smem/base/1_2_yosys.v
-TOP_BANK_LEF ?= $(TOP_BUILD)/views/smem_bank.lef
-TOP_BANK_LIB ?= $(wildcard $(TOP_BUILD)/views/smem_bank_ss_100C_1v60.lib)
+TOP_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+TOP_BANK_FINAL := $(TOP_ROOT)/build/bank/views
+TOP_BANK_VIEWS ?= $(if $(filter 4,$(words $(wildcard $(TOP_BANK_FINAL)/smem_bank.lef \
+    $(foreach corner,$(TOP_CORNERS),$(TOP_BANK_FINAL)/smem_bank_$(corner).lib)))),$(TOP_BANK_FINAL),$(TOP_BUILD)/views)
+TOP_BANK_LEF ?= $(TOP_BUILD)/bank/smem_bank.lef
+TOP_BANK_GDS ?= $(TOP_ROOT)/build/bank/6_final.gds
 TOP_BANK_ODB ?= $(lastword $(sort $(wildcard $(TOP_ROOT)/build/bank/[0-9]*.odb)))
 
 TOP_RUN = env TMPDIR=/tmp \
     TOP_ROOT=$(TOP_ROOT) TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) \
-    TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_LIB="$(TOP_BANK_LIB)" \
+    TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_VIEWS=$(TOP_BANK_VIEWS) \
     PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
     /usr/bin/time -f "%C: %e s elapsed, %M KB peak" \
     openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
 
-.PHONY: top-synth top-views top-floorplan top-place
+.PHONY: top top-synth top-views top-bank-lef top-floorplan top-place top-cts top-grt top-route top-final
+
+top: top-synth top-bank-lef top-floorplan top-place top-cts top-grt top-route top-final
 
 # Synthesis takes under a minute, so it always runs afresh: ORFS does not track
 # changes to the configuration.
@@ -45,7 +54,13 @@ top-views:
 	        || { tail -n 25 $(TOP_BUILD)/logs/views_$$corner.log; exit 1; }; \
 	done
 
-top-floorplan:
+top-bank-lef:
+	mkdir -p $(dir $(TOP_BANK_LEF))
+	@echo "bank views from $(TOP_BANK_VIEWS)"
+	awk '{ print } /DIRECTION INPUT ;/ { print "    ANTENNAGATEAREA 0.06 ;" }' \
+	    $(TOP_BANK_VIEWS)/smem_bank.lef > $(TOP_BANK_LEF)
+
+top-floorplan: top-bank-lef
 	mkdir -p $(TOP_BUILD)/logs
 	$(TOP_RUN) $(TOP_ROOT)/flow/smem/floorplan.tcl > $(TOP_BUILD)/logs/2_floorplan.log 2>&1; \
 	    status=$$?; tail -n 25 $(TOP_BUILD)/logs/2_floorplan.log; exit $$status
@@ -59,3 +74,37 @@ top-place:
 	    -rd lyp=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp \
 	    -rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	        $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(TOP_BANK_LEF)"
+
+top-cts:
+	$(TOP_RUN) $(TOP_ROOT)/flow/smem/cts.tcl > $(TOP_BUILD)/logs/4_cts.log 2>&1; \
+	    status=$$?; tail -n 25 $(TOP_BUILD)/logs/4_cts.log; exit $$status
+
+# Global routing ends in its own database, so that congestion and timing can be
+# judged before detailed routing.
+top-grt:
+	$(TOP_RUN) $(TOP_ROOT)/flow/smem/global_route.tcl > $(TOP_BUILD)/logs/5_1_grt.log 2>&1; \
+	    status=$$?; tail -n 25 $(TOP_BUILD)/logs/5_1_grt.log; exit $$status
+
+top-route:
+	$(TOP_RUN) $(TOP_ROOT)/flow/smem/route.tcl > $(TOP_BUILD)/logs/5_route.log 2>&1; \
+	    status=$$?; tail -n 25 $(TOP_BUILD)/logs/5_route.log; exit $$status
+
+# Final database, then the GDS with the bank's and the cells' layouts merged in.
+# The bank's GDS already holds the SRAM layout, which a second read would
+# duplicate. The LEF paths of the KLayout technology count from the DEF's folder.
+TOP_FINAL_FROM ?= 5_route
+top-final:
+	TOP_FINAL_FROM=$(TOP_FINAL_FROM) $(TOP_RUN) $(TOP_ROOT)/flow/smem/final.tcl > $(TOP_BUILD)/logs/6_final.log 2>&1; \
+	    status=$$?; tail -n 25 $(TOP_BUILD)/logs/6_final.log; exit $$status
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt --output $(TOP_BUILD)/smem.lyt \
+	    --lef-files $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	        $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(TOP_BANK_LEF) \
+	    --reference-dir $(TOP_BUILD)
+	/usr/bin/time -f "gds: %e s elapsed, %M KB peak" klayout -zz -rd design_name=smem \
+	    -rd in_def=$(TOP_BUILD)/6_final.def \
+	    -rd in_files="$(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(TOP_BANK_GDS)" \
+	    -rd seal_file= -rd out_file=$(TOP_BUILD)/6_final.gds \
+	    -rd tech_file=$(TOP_BUILD)/smem.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/6_gds.log 2>&1; \
+	    status=$$?; tail -n 15 $(TOP_BUILD)/logs/6_gds.log; exit $$status

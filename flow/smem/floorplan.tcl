@@ -6,6 +6,20 @@ read_verilog $::env(TOP_NETLIST)
 link_design smem
 read_sdc $::env(TOP_ROOT)/constraints/smem.sdc
 
+# Scan flops
+# Every flop is swapped for its scan twin before the regions are sized. The
+# chains are stitched by location after global placement.
+source $::env(TOP_ROOT)/flow/smem_bank/scan_replace.tcl
+
+# The scan enables stay open until the chains are stitched. With 3,100 loads on
+# scan_en, the timing-driven placer spent over ten minutes reducing that net's
+# parasitics without finishing a single repair pass.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^sky130_fd_sc_hd__s(e?)df} [[$inst getMaster] getName]]} {
+        [$inst findITerm SCE] disconnect
+    }
+}
+
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
@@ -36,8 +50,10 @@ set row_height [$site getHeight]
 # Die and core
 # The column between the west and east controllers holds all of the top's logic
 # and its south edge holds every port. It is rounded up to whole met4 tracks.
+# At 400 um the first global route wanted 80% of the column's vertical tracks
+# (met2 89%, 148,000 overflows), so it was widened to 600 um.
 # The south margin is the pin zone, kept free of rows and power straps.
-set column_width [snap_up [um 400.0] [um 0.92]]
+set column_width [snap_up [um 600.0] [um 0.92]]
 set channel_target [expr {10 * $row_height}]
 set margin_x [um 5.52]
 set margin_north [expr {2 * $row_height}]
@@ -178,8 +194,9 @@ foreach {lower upper} {u_bank0 u_bank2 u_bank1 u_bank3} {
 # Placement regions
 # Port units and the register unit sit at the south end of the column, the
 # scheduler, crossbar, BIST engine and fail capture around the die center. Each
-# region is sized from its members' cell area at 35% density. The placer honours
-# only exclusive regions, so the taps inside a region join it too.
+# region is sized from its members' cell area at 25% density, which leaves room
+# for the scan flops, the port and repair buffers and the clock trees. The placer
+# honours only exclusive regions, so the taps inside a region join it too.
 set region_x0 [expr {$west_edge + [um $halo_x]}]
 set region_x1 [expr {$east_edge - [um $halo_x]}]
 set region_width [expr {$region_x1 - $region_x0}]
@@ -203,7 +220,7 @@ proc region_height {insts} {
         set master [$inst getMaster]
         set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
-    set height [expr {round($area / 0.35 / $::region_width)}]
+    set height [expr {round($area / 0.25 / $::region_width)}]
     return [snap_up [expr {max($height, 20 * $::row_height)}] $::row_height]
 }
 

@@ -89,5 +89,53 @@ foreach name {VPWR VGND} {
     }
 }
 puts "met5 bridges to the controllers: $bridges"
+
+# Second straps of each pair
+# The straps that pdngen dropped are laid here across the whole column, with a
+# via at every met4 strap of their net, so every controller strap is fed from
+# the column. The vias are pdngen's own, matched by size.
+set met4 [$tech findLayer met4]
+set added 0
+set added_vias 0
+foreach name {VPWR VGND} {
+    set swire [lindex [[$block findNet $name] getSWires] 0]
+    set laid {}
+    set columns {}
+    set vias {}
+    foreach shape [$swire getWires] {
+        if {[$shape isVia]} {
+            set via [$shape getBlockVia]
+            if {$via ne "NULL" && [$via getTopLayer] eq $met5} {
+                dict set vias [expr {[$shape yMax] - [$shape yMin]}] $via
+            }
+            continue
+        }
+        if {[$shape getTechLayer] eq $met5 && [$shape xMax] > $column_x0 && [$shape xMin] < $column_x1} {
+            dict set laid "[$shape yMin] [$shape yMax]" 1
+        }
+        if {[$shape getTechLayer] eq $met4 && [$shape xMin] >= $column_x0 && [$shape xMax] <= $column_x1} {
+            lappend columns [list [expr {([$shape xMin] + [$shape xMax]) / 2}] [$shape yMin] [$shape yMax]]
+        }
+    }
+    foreach row {u_bank0 u_bank2} {
+        foreach strap [bank_straps [$block findInst $row]] {
+            lassign $strap net bottom top
+            if {$net ne $name || [dict exists $laid "$bottom $top"]} continue
+            odb::dbSBox_create $swire $met5 $column_x0 $bottom $column_x1 $top STRIPE
+            dict set laid "$bottom $top" 1
+            incr added
+            set height [expr {$top - $bottom}]
+            set via [expr {[dict exists $vias $height] ? [dict get $vias $height] : [dict get $vias [um 1.6]]}]
+            foreach column $columns {
+                lassign $column x column_bottom column_top
+                if {$column_bottom <= $bottom && $column_top >= $top} {
+                    odb::dbSBox_create $swire $via $x [expr {($bottom + $top) / 2}] STRIPE
+                    incr added_vias
+                }
+            }
+        }
+    }
+}
+puts "met5 column straps added: $added, with $added_vias vias to met4"
 check_power_grid -net VPWR
 check_power_grid -net VGND

@@ -1,18 +1,136 @@
-# Views and corner shared by the top's own stages
+# Views and corners shared by the top's own stages
 
 set platform $::env(PLATFORM_DIR)
-set corner ss_100C_1v60
-set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+set cell_libraries $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set corners {ss_100C_1v60 ff_n40C_1v95}
 
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 read_lef $::env(TOP_BANK_LEF)
-read_liberty $cell_lib
-foreach view $::env(TOP_BANK_LIB) {
-    read_liberty $view
+
+# The bank views are written one corner a session, so each carries its own
+# clock-to-output and insertion delay.
+define_corners {*}$corners
+foreach corner $corners {
+    read_liberty -corner $corner $cell_libraries/sky130_fd_sc_hd__$corner.lib
+    read_liberty -corner $corner $::env(TOP_BANK_VIEWS)/smem_bank_$corner.lib
 }
 
 proc save_stage {name} {
     write_db $::env(TOP_BUILD)/$name.odb
     puts "saved $::env(TOP_BUILD)/$name.odb"
+}
+
+proc report_slack {label} {
+    foreach corner $::corners {
+        puts [format "%s: %s setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns, TNS %.2f ns" $label $corner \
+            [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+            [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+    }
+}
+
+# The flow leaves the test pins free, so that repair buffers their nets and the
+# paths of every mode are timed at once. Sign-off holds them per mode. Their
+# setup paths end only in states that case analysis fixes in every mode, so
+# they are left out here, and their hold paths stay timed.
+#
+# The reset pins reach the registers past the synchronisers only through the
+# test_mode bypass, which sign-off times in shift alone (40 ns). With test_mode
+# free, the functional bound on those paths counts the mean clock arrival of the
+# input delay (7 ns once the tree is balanced) against a capture that ignores
+# latency, so their setup is left out here too.
+proc read_constraints {} {
+    read_sdc $::env(TOP_ROOT)/constraints/smem.sdc
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set_false_path -setup -from [get_ports {scan_en test_mode rst_n rst_reg_n}]
+}
+
+# Top-level nets are long and run on met3 to met5, so met1 overstates them.
+proc set_estimate_rc {} {
+    source $::platform/setRC.tcl
+    set_wire_rc -signal -layer met3
+    set_wire_rc -clock -layer met4
+}
+
+# Region members
+# New buffers join no region, and the legaliser would push those that lie in an
+# exclusive region out of it, or fail on them. Each joins the region that it
+# lies in or within 40 um of (port buffers sit at the die edge).
+proc adopt_into_regions {} {
+    set block [ord::get_db_block]
+    set reach [expr {40 * [$block getDbUnitsPerMicron]}]
+    foreach region [$block getRegions] {
+        set box [lindex [$region getBoundaries] 0]
+        set group [lindex [$region getGroups] 0]
+        set adopted 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
+            lassign [$inst getLocation] x y
+            if {$x >= [$box xMin] - $reach && $x < [$box xMax] + $reach
+                    && $y >= [$box yMin] - $reach && $y < [$box yMax] + $reach} {
+                $group addInst $inst
+                incr adopted
+            }
+        }
+        puts "region [$region getName]: $adopted new cells"
+    }
+}
+
+proc report_region_usage {} {
+    set block [ord::get_db_block]
+    foreach region [$block getRegions] {
+        set box [lindex [$region getBoundaries] 0]
+        set group [lindex [$region getGroups] 0]
+        set area 0.0
+        set outside 0
+        foreach inst [$group getInsts] {
+            set master [$inst getMaster]
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+            lassign [$inst getLocation] x y
+            if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} {
+                incr outside
+            }
+        }
+        set capacity [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+        puts [format "region %s: %d cells, %.1f%% of its area, %d outside it" [$region getName] \
+            [llength [$group getInsts]] [expr {100.0 * $area / $capacity}] $outside]
+    }
+}
+
+# Legal placement with the region members of any new cells
+# A cell that the legaliser can't place within its default reach is reported
+# with its place, and the legaliser runs again with a reach of 2 by 0.5 mm.
+proc legalize {} {
+    adopt_into_regions
+    if {[catch {detailed_placement} message]} {
+        puts "legalize: $message"
+        if {[regexp {instance (\S+)\.} $message -> name]} {
+            set inst [[ord::get_db_block] findInst $name]
+            if {$inst ne "NULL"} {
+                set group [$inst getGroup]
+                puts "legalize: $name [[$inst getMaster] getName] at [$inst getLocation], group [expr {$group eq "NULL" ? "none" : [$group getName]}]"
+            }
+        }
+        report_region_usage
+        detailed_placement -max_displacement {2000 500}
+    }
+}
+
+# Fences end with placement
+# After placement the fences only hinder legalisation: repairs put buffers
+# beside their nets, and with a region's members held inside it the legaliser
+# failed on scheduler cells (DPL-0017) or moved cells up to 1.5 mm. Every cell
+# keeps its place and the regions are dropped.
+proc release_regions {} {
+    set block [ord::get_db_block]
+    foreach region [$block getRegions] {
+        foreach group [$region getGroups] {
+            foreach inst [$group getInsts] {
+                $group removeInst $inst
+            }
+            odb::dbGroup_destroy $group
+        }
+        puts "released region [$region getName]"
+        odb::dbRegion_destroy $region
+    }
 }

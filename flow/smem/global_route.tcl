@@ -1,0 +1,49 @@
+# Global routing of the top level smem
+
+source $::env(TOP_ROOT)/flow/smem/setup.tcl
+
+read_db $::env(TOP_BUILD)/4_cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_estimate_rc
+set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set reports $::env(TOP_BUILD)/reports
+file mkdir $reports
+
+# Layers
+# Signals use met1 to met5 and the clock trees met3 to met5. About 700 nets
+# run the 1.2 mm between the port units and the scheduler on the column's
+# vertical tracks (met2 and met4 between the power straps), so only met1,
+# which carries the cell pins, keeps a large share back for detailed routing.
+set_routing_layers -signal met1-met5 -clock met3-met5
+set_global_routing_layer_adjustment met1 0.5
+set_global_routing_layer_adjustment met2 0.2
+set_global_routing_layer_adjustment met3 0.15
+set_global_routing_layer_adjustment met4 0.1
+set_global_routing_layer_adjustment met5 0.1
+
+# Global route
+global_route -congestion_iterations 5 -allow_congestion \
+    -congestion_report_file $reports/5_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_slack "global route"
+
+# Repair at global route
+global_route -start_incremental
+repair_design -slew_margin 30 -cap_margin 20
+repair_timing -setup -setup_margin 0.1 -max_passes 10
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
+legalize
+global_route -end_incremental -congestion_report_file $reports/5_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_slack "global route after repair"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_global_electrical.rpt
+
+# Antennas
+# The bank abstract gives every input pin a gate area, so nets into the
+# controllers are judged too.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+save_stage 5_1_grt
+

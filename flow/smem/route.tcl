@@ -1,0 +1,22 @@
+# Detailed routing of the top level smem
+
+source $::env(TOP_ROOT)/flow/smem/setup.tcl
+
+read_db $::env(TOP_BUILD)/5_1_grt.odb
+set ::clock_tree_built 1
+read_constraints
+set reports $::env(TOP_BUILD)/reports
+
+# Detailed route
+detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
+    -output_drc $reports/5_route_drc.rpt -verbose 1
+
+# Antennas left after detailed routing get diodes and one more detailed route.
+if {[check_antennas -report_file $reports/5_route_antenna.rpt] > 0} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
+        -output_drc $reports/5_route_drc_2.rpt -verbose 1
+    check_antennas -report_file $reports/5_route_antenna_2.rpt
+}
+
+save_stage 5_route
