@@ -18,14 +18,14 @@ picture made by `flow/smem_bank/image.tcl` from `build/bank/6_final.odb`).
 ## Targets and measured figures
 
 Figures come from the runs named in the last column (records in `runs/`). The controller figures
-come from its routed layout and a whole sign-off run; the top figures are still placement
-estimates with ideal clocks. Every figure that involves the macros rests on their typical-only
+come from its routed layout and a whole sign-off run (SIGNOFF OPEN); the top is not routed yet, so
+its figures are placement estimates. Every figure that involves the macros rests on their typical-only
 timing views, so all timing here is an estimate. The design is **not signed off**: the open
 items stand in `signoff/pending` with their figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | setup slack at least 0 | bank +0.983 ns (routed), top +1.42 ns (placed) | r04, r03 |
+| core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | setup slack at least 0 | bank +0.983 ns (routed); top -0.111 ns placed with scan and repair (r05), +1.42 ns at the first placement (r03) | r04, r05 |
 | hold at ff, 50 ps uncertainty | hold slack at least 0 | bank +0.114 ns (routed), top +0.23 ns (ideal clocks) | r04, r03 |
 | scan shift, 25 MHz | setup slack at least 0 | bank: met in the shift mode of the sign-off run | r04 |
 | read latency, every bank | at most 8 cycles, spread 0 | 8 cycles, spread 0 | testbench test=latency |
