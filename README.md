@@ -11,7 +11,7 @@ macro and both macro ports.
 
 <img src="doc/images/smem_placed.png" alt="smem placed" width="260"> <img src="doc/images/smem_bank_routed.png" alt="smem_bank routed" width="160">
 
-The top as placed (left: controllers in four orientations around the 400 um center column) and
+The top as first placed (left: controllers in four orientations around the center column, 400 um then, 600 um since r05) and
 one bank controller as routed (right: macros on the west edge, logic and pins on the east edge;
 picture made by `flow/smem_bank/image.tcl` from `build/bank/6_final.odb`).
 
