@@ -317,7 +317,9 @@ while {[llength [$root getITerms]] == 1} {
     if {$next eq "NULL"} break
     set root $next
 }
-# Each clock pin loads its net with 0.84 pF, so it gets a buffer of its own.
+
+# Each controller gets a clock buffer of its own beside its pin, since the
+# view of the placed bank gave that pin 0.84 pF.
 set bank_buffers [dict create]
 foreach entry $banks {
     set pin [lindex $entry 0]
