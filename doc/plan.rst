@@ -656,7 +656,9 @@ The core is 2 x 839.8 + 400.52 = 2,080.12 um wide and
 2 x 1,679.6 + 27.2 = 3,386.4 um tall. The die adds 5.52 um at the east and
 west edges, 5.44 um at the north and a pin zone of 21.76 um (eight rows) at
 the south, which gives a die of 2091.16 x 3413.60 um, 7.14 mm2
-(``runs/r03_top_place.rst``).
+(``runs/r03_top_place.rst``). The first global route overflowed at that width
+(met2 89% used), so the column is 600 um since ``runs/r05_top_first_pass.rst``
+and the die 2292 x 3414 um; the pin count no longer sets the column width.
 
 Queue depth and cell counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
