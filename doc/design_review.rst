@@ -4,8 +4,8 @@ Haskovo-SMEM design review
 The plan was reviewed before design work by reviewers who had no part in it
 and worked only from the requirements and the plan. Each finding is a case
 that was worked through the plan and failed. The plan now carries the fix, and
-each finding names the test or run that covers it. A last table holds a case
-found while the design was integrated.
+each finding names the test or run that covers it. A last table holds the cases
+found while the design was integrated and laid out.
 
 Testbench runs are named by their ``test=`` argument. ``tb/run_bench.sh``
 builds ``tb/smem_tb.sv`` with its tests in ``tb/smem_tb_tests.svh`` and runs
@@ -233,6 +233,23 @@ Found in integration
        previous cycle.
      - The bank's assertion in every testbench run, and
        ``test=bist_traffic``
+
+   * - I2
+     - Turned R90, the macros' met4 pins face east and west, and a met4 wire
+       can leave them only against its preferred direction, 0.62 um from the
+       macro's met3 obstruction. The first routed controller ended with 202
+       router markers and 113 DRC markers at those faces
+       (``runs/r04_bank_route.rst``).
+     - high
+     - ``u_sram0`` mirrored (MX) at the south end and ``u_sram1`` unturned
+       (R0) at the north end, 30 um from the west edge: met4 pins on the
+       faces that run east to west, met3 pins on the others, both port-0
+       faces toward the logic between the macros, and the ``dout1`` faces on
+       40 um channels at the short edges with their capture flops. This
+       supersedes the R90 placement of R8; R8's channels and capture flops
+       stay.
+     - ``check-floorplan`` orientation and channel checks, and the routing
+       and drc checks of the controller's sign-off run
 
 The remaining runs, ``test=workload`` and ``test=regs``, cover normal
 operation that no finding singled out. The workload run also gives the

@@ -552,16 +552,27 @@ pin on a vertical edge needs a horizontal layer, and met2 and met4 are
 vertical in sky130, so met3 is the only choice below met5. The opposite long
 edge holds the two macros.
 
-The macros are turned R90 so that ``din0``, ``dout0`` and ``wmask0`` face the
-logic. The other pins then face away, ``dout1`` and two ``addr1`` bits on the
-outer face and the clock, select and address pins on the two short faces.
-Every macro face therefore gets a placement channel of about 30 um. It holds
-the capture flops of ``dout1``, within about 100 um of each pin for the
-macro's 27.6 fF output limit, and two-stage drivers within about 10 um of each
-address, data and control pin for its 0.04 ns input slew limit. Both limits
-come from the typical-only macro views and are estimates. The two macros are
-about 50 um apart, and that gap serves as the channel of both facing short
-faces.
+The macros stand 30 um from the west edge, one at each short end: ``u_sram0``
+mirrored (MX) at the south end and ``u_sram1`` unturned (R0) at the north end.
+In these orientations the met4 pins (``din0``, ``dout0``, ``wmask0``,
+``dout1``, ``clk1`` and four address bits) lie on the faces that run east to
+west and leave the macro in met4's own direction, and the met3 pins (the
+other address bits, ``clk0`` and the selects) lie on the faces that run north
+to south and leave in met3's. Both port-0 faces look at the logic between the
+two macros, about 750 um of the height; both ``dout1`` faces look onto a
+channel of about 40 um along the die's short edges, which holds the ``dout1``
+capture flops in front of their pins for the macro's 27.6 fF output limit.
+The west channel (30 um) serves the met3 pins of the west faces, and the strip
+of about 117 um east of the macros joins the logic to the pin edge. Each
+macro's side pins sit on met3 tracks, and its ``dout1`` face lies about
+0.8 um inside a line of the global router's 6.9 um grid. Both limits at the
+macro pins come from the typical-only macro views and are estimates.
+
+The first layout had the macros turned R90 along the west edge, so that
+``din0``, ``dout0`` and ``wmask0`` faced east. Its met4 pins then faced east
+and west, every way out of them ran against met4's direction, and the router
+left 202 markers at those faces (``runs/r04_bank_route.rst``); the design
+review entry I2 records the change.
 
 The four controllers are one abstract placed in four orientations, R0
 (``u_bank0``, south-west), MY (``u_bank1``, south-east), MX (``u_bank2``,
@@ -615,10 +626,11 @@ depth 12, with scan flops and taps counted and the core margins added. It
 rounds the width up to 1.7 um, so that the height of twice the width is a
 multiple of the 3.4 um met5 pitch and the mirrored copies keep their pins and
 straps on the top's tracks. The result is exactly 1:2, with utilisation 54% at
-the floorplan and 58% after placement (``runs/r02_bank_place.rst``). The macro
-column takes 30 + 416.54 + 30 = 477 um of the width, leaving about 363 um for
-logic, and the macros with their channels take 30 + 683.1 + 50 + 683.1 + 30 =
-1,476 um of the height.
+the floorplan and 58% after placement (``runs/r02_bank_place.rst``). The
+macros with their west channel take 30 + 683.1 = 713 um of the width, leaving
+about 117 um beside them, and the two macros with the channels at the short
+edges take 42 + 416.54 + 416.54 + 45 = 920 um of the height, leaving about
+748 um between them for logic.
 
 The controller has 567 signal pins (409 inputs, 158 outputs). On met3
 (0.68 um pitch), one pin on every second track takes 771 um, and the gaps

@@ -64,7 +64,7 @@ bank-final: $(BANK_BUILD)/6_final.gds
 bank-views: $(BANK_LIBERTY) $(BANK_BUILD)/views/smem_bank.lef $(BANK_BUILD)/7_clock.log
 
 $(BANK_BUILD)/4_cts.odb: $(BANK_BUILD)/3_place.odb $(BANK_COMMON) \
-		$(BANK_FLOW)/load.tcl $(BANK_FLOW)/cts.tcl $(BANK_FLOW)/clock_report.tcl
+		$(BANK_FLOW)/load.tcl $(BANK_FLOW)/cts.tcl $(BANK_FLOW)/port_clock.tcl $(BANK_FLOW)/clock_report.tcl
 	BANK_DB=$< $(BANK_TIME) $(BANK_OPENROAD) $(BANK_FLOW)/cts.tcl > $(BANK_BUILD)/4_cts.log 2>&1 \
 		|| (tail -20 $(BANK_BUILD)/4_cts.log; exit 1)
 	BANK_DB=$@ $(BANK_OPENROAD) $(BANK_FLOW)/clock_report.tcl > $(BANK_BUILD)/4_cts_clock.log 2>&1

@@ -59,6 +59,8 @@ foreach pin $slow {
 puts "cts: [llength $slow] clock pins buffered for slew"
 detailed_placement
 
+source flow/smem_bank/port_clock.tcl
+
 # Port budgets follow the tree
 estimate_parasitics -placement
 set ::clock_tree_built 1

@@ -59,37 +59,70 @@ set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 
 # Macros
-# Both macros stand on the west edge, turned R90 so that din0, dout0 and
-# wmask0 face the logic. A 30 um channel on every face holds the dout1
-# capture flops (west) and the address and select drivers (short faces).
-set channel 30.0
-set gap 50.0
+# The macros keep their pins on the faces that the router reaches in its
+# preferred directions: met4 pins on the faces that run east to west, met3
+# pins on the faces that run north to south. Turned R90 (the first routed
+# run), the met4 pins faced east and west, every way out of them ran against
+# met4's direction, and 202 router markers were left at those faces.
+# Both macros stand at the south end, u_sram0 mirrored (MX) below u_sram1
+# (R0), so that their port-0 faces (din0, dout0, wmask0 and most address pins)
+# look at each other across a gap of 70 um or more that holds the shared address and
+# control drivers and the dout0 capture flops. The logic fills the north end
+# beside the pin span. With one macro at each end and the logic between them,
+# the 330 pins beside the north macro had to run south through the 117 um strip
+# east of it, and global routing overflowed by 7,165 there and over the macro.
+# u_sram1's dout1 face looks at the logic, u_sram0's at a 40 um channel along
+# the south edge. Both stand 20 um from the west edge for the west face's met3
+# pins (addr0, clk0, csb0, web0).
+# In y, each macro sits with its side pins' centres on met3 tracks, and with
+# its bottom edge about 5.6 um above a line of the global router's 6.9 um grid.
+# Its top edge then lies about 1.3 um above a line. The pins of both faces
+# (1.06 um deep) then fall in grid cells that the macro covers by only about
+# 1.3 um. With edges 2 um above a line or 0.5 um below one, the pins fell in
+# cells that the macro covers almost whole, and global routing overflowed at
+# every pin face.
+set channel_west 20.0
+set channel_south 40.0
+set gap 70.0
+set gcell 6.9
 set sram0 [$block findInst u_sram0/u_macro]
 set sram1 [$block findInst u_sram1/u_macro]
 set sram [$sram0 getMaster]
-set macro_height [expr {[$sram getWidth] / double($dbu)}]
+set macro_height [expr {[$sram getHeight] / double($dbu)}]
 set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
-set macro_x [expr {$core_x0 + round($channel / $site_width) * $site_width}]
+set macro_x [expr {$core_x0 + round($channel_west / $site_width) * $site_width}]
 
-# place_macro can't snap a turned macro. Its signal pins stand on a 0.68 um
-# grid along the long faces, so the macro is moved until their centers sit on
-# met3 tracks.
 set met3_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer met3]] getGridY]
 set track_offset [expr {[lindex $met3_tracks 0] / double($dbu)}]
 set track_pitch [expr {([lindex $met3_tracks 1] - [lindex $met3_tracks 0]) / double($dbu)}]
-set pin_box [lindex [[lindex [[$sram findMTerm {din0[0]}] getMPins] 0] getGeometry] 0]
-set pin_center [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set pin_box [lindex [[lindex [[$sram findMTerm csb0] getMPins] 0] getGeometry] 0]
+set pin_center [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+# A macro origin y with fmod(y - snap, pitch) == 0 puts the side pins on tracks
+# in R0. The side pins lie on one 0.68 um grid whose mirror image falls on the
+# same grid, so MX keeps them on tracks too; the check below reads the placed
+# pins of both.
 set snap [expr {fmod($track_offset - $pin_center, $track_pitch)}]
 if {$snap < 0} {
   set snap [expr {$snap + $track_pitch}]
 }
+proc on_track {y} {
+  global snap track_pitch
+  return [expr {round(($y - $snap) / $track_pitch) * $track_pitch + $snap}]
+}
 
-set sram0_y [expr {$core_y0 + $channel}]
-set sram0_y [expr {ceil(($sram0_y - $snap) / $track_pitch) * $track_pitch + $snap}]
-set sram1_y [expr {$sram0_y + $macro_height + $gap}]
-set sram1_y [expr {ceil(($sram1_y - $snap) / $track_pitch) * $track_pitch + $snap}]
-place_macro -macro_name u_sram0/u_macro -location [list $macro_x $sram0_y] -orientation R90 -exact
-place_macro -macro_name u_sram1/u_macro -location [list $macro_x $sram1_y] -orientation R90 -exact
+proc on_grid {lowest} {
+  global gcell track_pitch
+  set y [on_track $lowest]
+  while {abs(fmod($y, $gcell) - 5.6) > 0.15} {
+    set y [expr {$y + $track_pitch}]
+  }
+  return $y
+}
+
+set sram0_y [on_grid [expr {$core_y0 + $channel_south}]]
+set sram1_y [on_grid [expr {$sram0_y + $macro_height + $gap}]]
+place_macro -macro_name u_sram0/u_macro -location [list $macro_x $sram0_y] -orientation MX -exact
+place_macro -macro_name u_sram1/u_macro -location [list $macro_x $sram1_y] -orientation R0 -exact
 set grid [[ord::get_db_tech] getManufacturingGrid]
 foreach inst $macros {
   $inst setPlacementStatus FIRM
@@ -98,23 +131,21 @@ foreach inst $macros {
       || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     error "floorplan: [$inst getName] is off the manufacturing grid or outside the core"
   }
+  set pin [[$inst findITerm csb0] getBBox]
+  set centre [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+  set off [expr {fmod($centre - $track_offset + 1000 * $track_pitch, $track_pitch)}]
+  if {min($off, $track_pitch - $off) > 0.001} {
+    error "floorplan: [$inst getName] side pins are off the met3 tracks ($centre um)"
+  }
+  puts [format "floorplan: %s %s at (%.3f, %.3f) to (%.3f, %.3f)" [$inst getName] [$inst getOrient] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 
-set macro_box [$sram0 getBBox]
-set macro_x1 [expr {[$macro_box xMax] / double($dbu)}]
-set sram0_y1 [expr {[$macro_box yMax] / double($dbu)}]
-set sram1_y1 [expr {[[$sram1 getBBox] yMax] / double($dbu)}]
-
 # Keep-outs
-# A 2 um halo keeps rows off the macro edges. The channel between the macros
-# is blocked softly: left open, global placement fills it with logic and the
-# routes jam at its mouth. Buffers from repair can still go there.
+# A 2 um halo keeps rows off the macro edges.
 set halo 2.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
-set between [odb::dbBlockage_create $block \
-  [expr {round($core_x0 * $dbu)}] [expr {round(($sram0_y1 + $halo) * $dbu)}] \
-  [expr {round(($macro_x1 + $halo) * $dbu)}] [expr {round(($sram1_y - $halo) * $dbu)}]]
-$between setSoft
 
 # Taps
 tapcell -distance $tap_distance -tapcell_master [$tap_master getName]

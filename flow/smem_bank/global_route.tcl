@@ -35,6 +35,16 @@ report_slack "after repair"
 # the macros are repaired too.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 global_connect
+
+# Diodes load their nets, and in the first routed run a long net with eleven of
+# them ended 0.12 ns over the slew limit, so the nets are repaired once more
+# with the diodes in place.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file build/bank/5_1_congestion_antenna.rpt
+global_connect
 check_placement -verbose
 check_antennas -report_file build/bank/5_1_antennas.rpt
 

@@ -19,51 +19,42 @@ add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 54.4 -offset 13.6
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
-# Straps over the macro rings
-# The rings are closed in by the macro's own met3 and met4 obstructions and can
-# only be reached from met5. Turned R90, their met4 stripes run east to west in
-# pairs, so a pair of met5 straps is laid exactly over each pair of stripes and
-# carried across the block. pdngen drops the second of two close straps given
-# one at a time, so every pair goes in as one stripe with its spacing.
+# Straps
+# The macro rings are closed in by the macro's own met3 and met4 obstructions
+# and can only be reached from met5. In R0 and MX each ring has a met4 stripe
+# of each supply running north to south along both short faces, so every met5
+# strap that crosses a macro lands on all four. The met5 straps are pairs of
+# 1.6 um straps, 1.8 um apart, every 54.4 um across the whole core, macros
+# included; each channel at a short edge of the die and the gap between the
+# macros get a pair in their middle as well, because the met4 straps there are
+# cut off by the macros. pdngen drops the second of two close straps given one
+# at a time, so every pair goes in as one stripe with its spacing.
 set core [$block getCoreArea]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
-set pairs {}
 set macro_rows {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  lappend macro_rows [list [expr {[[$inst getBBox] yMin] / double($dbu)}] [expr {[[$inst getBBox] yMax] / double($dbu)}]]
-  set stripes {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ni {POWER GROUND}} {
-      continue
-    }
-    foreach shape [$iterm getGeometries] {
-      lassign $shape layer box
-      if {[$layer getName] eq "met4" && [odb::Rect_dx $box] > [odb::Rect_dy $box]} {
-        lappend stripes [list [$iterm getSigType] \
-          [expr {[odb::Rect_yMin $box] / double($dbu)}] [expr {[odb::Rect_yMax $box] / double($dbu)}]]
+  if {[[$inst getMaster] isBlock]} {
+    set ring 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      foreach shape [$iterm getGeometries] {
+        lassign $shape layer box
+        if {[$layer getName] eq "met4" && [odb::Rect_dy $box] > [odb::Rect_dx $box]} {
+          incr ring
+        }
       }
     }
-  }
-  set stripes [lsort -real -index 1 $stripes]
-  foreach {first second} $stripes {
-    lassign $first type low first_high
-    lassign $second second_type second_low high
-    if {$type eq $second_type} {
-      error "pdn: [$inst getName] has two $type stripes side by side"
+    if {$ring != 4} {
+      error "pdn: [$inst getName] has $ring met4 ring stripes running north to south, expected 4"
     }
-    lappend pairs [list $type $low $high [expr {$first_high - $low}] [expr {$second_low - $first_high}]]
+    lappend macro_rows [list [expr {[[$inst getBBox] yMin] / double($dbu)}] [expr {[[$inst getBBox] yMax] / double($dbu)}]]
   }
 }
 set macro_rows [lsort -real -index 0 $macro_rows]
 
-# Straps across the logic
-# Pairs of 1.6 um straps, 1.8 um apart, every 54.4 um. Each channel between
-# macro rows gets a pair in its middle, because the met4 straps there are cut
-# off by the macros above and below.
 set strap_width 1.6
 set strap_spacing 1.8
 set pair_pitch 54.4
@@ -81,6 +72,7 @@ for {set center [expr {$core_y1 - $pair_pitch / 2.0}]} {$center > $core_y0} {set
   lappend centers $center
 }
 
+set pairs {}
 foreach center $centers {
   set low [expr {$center - $pair_height / 2.0}]
   set high [expr {$center + $pair_height / 2.0}]
@@ -100,6 +92,7 @@ foreach pair [lsort -real -index 1 $pairs] {
   add_pdn_stripe -grid core -layer met5 -starts_with $type -width $pair_width -spacing $pair_spacing \
     -offset [expr {$low + $pair_width / 2.0 - $core_y0}] -pitch [expr {$core_y1 - $core_y0}] -extend_to_boundary
 }
+puts "pdn: [llength $pairs] met5 strap pairs"
 
 # Macro connections, via4 only
 define_pdn_grid -name sram -macro -cells sky130_sram_2kbyte_1rw1r_32x512_8 -halo {2 2 2 2} -grid_over_boundary

@@ -24,15 +24,20 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
 # Capture flops
 # Each macro output feeds one capture flop and nothing else. The flop is put
-# beside its pin and held there through global placement, so the dout1 flops
-# stay in the west channel and every dout net stays well under 27.6 fF.
-set halo [expr {round(2.5 * $dbu)}]
+# in front of its pin, in the first row clear of the macro's halo, and held
+# there through global placement, so that the dout1 flops stay in the channels
+# at the die's short edges and every dout net stays well under 27.6 fF. The
+# pins of a face stand about 12 um apart, so a flop that would overlap its
+# neighbour goes one row further out.
+set halo [expr {round(2.0 * $dbu)}]
+set core_y0 [$core yMin]
 set held {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
     continue
   }
   set macro_box [$macro getBBox]
+  set faces [dict create below {} above {}]
   foreach iterm [$macro getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
       continue
@@ -46,19 +51,42 @@ foreach macro [$block getInsts] {
     if {[llength $loads] != 1} {
       continue
     }
-    set flop [[lindex $loads 0] getInst]
     set pin_box [$iterm getBBox]
-    set flop_width [[$flop getMaster] getWidth]
-    if {[odb::Rect_xMin $pin_box] < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-      set x [expr {[$macro_box xMin] - $halo - $flop_width}]
-    } else {
-      set x [expr {[$macro_box xMax] + $halo}]
+    set face [expr {[odb::Rect_yMin $pin_box] == [$macro_box yMin] ? "below" :
+      [odb::Rect_yMax $pin_box] == [$macro_box yMax] ? "above" : "side"}]
+    if {$face eq "side"} {
+      error "place: [$macro getName]/[[$iterm getMTerm] getName] is on a side face"
     }
-    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
-    set y [expr {[$core yMin] + (([odb::Rect_yMin $pin_box] - [$core yMin]) / $row_height) * $row_height}]
-    $flop setLocation $x $y
-    $flop setPlacementStatus FIRM
-    lappend held $flop
+    dict lappend faces $face [list [expr {(([odb::Rect_xMin $pin_box] + [odb::Rect_xMax $pin_box]) / 2)}] \
+      [[lindex $loads 0] getInst]]
+  }
+  foreach face {below above} {
+    if {$face eq "below"} {
+      set first_row [expr {$core_y0 + (([$macro_box yMin] - $halo - $core_y0) / $row_height - 1) * $row_height}]
+      set step [expr {-$row_height}]
+    } else {
+      set first_row [expr {$core_y0 + (([$macro_box yMax] + $halo - $core_y0 + $row_height - 1) / $row_height) * $row_height}]
+      set step $row_height
+    }
+    set row_end {}
+    foreach entry [lsort -integer -index 0 [dict get $faces $face]] {
+      lassign $entry pin_x flop
+      set flop_width [[$flop getMaster] getWidth]
+      set x [expr {$pin_x - $flop_width / 2}]
+      set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+      set row 0
+      while {$row < [llength $row_end] && [lindex $row_end $row] > $x} {
+        incr row
+      }
+      if {$row == [llength $row_end]} {
+        lappend row_end 0
+      }
+      lset row_end $row [expr {$x + $flop_width}]
+      $flop setLocation $x [expr {$first_row + $row * $step}]
+      $flop setPlacementStatus FIRM
+      lappend held $flop
+    }
+    puts "place: [$macro getName] $face, [llength [dict get $faces $face]] capture flops in [llength $row_end] rows"
   }
 }
 puts "place: [llength $held] capture flops held at the macro pins"

@@ -85,6 +85,11 @@ def check_utilisation(table, floorplan, placed):
 
 # Macros and channels
 
+# The south macro is mirrored so that both port-0 faces look at the logic
+# between the macros (doc/plan.rst, controller floorplan)
+MACRO_ORIENT = {"u_sram0/u_macro": "MX", "u_sram1/u_macro": "R0"}
+
+
 def check_macros(table, block):
     macros = macros_of(block)
     table.add("macros", len(macros), "2", len(macros) == 2)
@@ -93,7 +98,8 @@ def check_macros(table, block):
     for macro in macros:
         box = macro.getBBox()
         orient = macro.getOrient()
-        table.add(f"{macro.getName()} orientation", orient, "R90", orient == "R90")
+        expected = MACRO_ORIENT.get(macro.getName(), "a planned macro")
+        table.add(f"{macro.getName()} orientation", orient, expected, orient == expected)
         centre = (box.xMin() + box.xMax()) / 2
         table.add(f"{macro.getName()} side", f"centre x {um(centre, block):.1f} um",
                   f"west half, x < {um(middle, block):.1f} um", centre < middle)
