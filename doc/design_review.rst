@@ -241,13 +241,14 @@ Found in integration
        router markers and 113 DRC markers at those faces
        (``runs/r04_bank_route.rst``).
      - high
-     - ``u_sram0`` mirrored (MX) at the south end and ``u_sram1`` unturned
-       (R0) at the north end, 30 um from the west edge: met4 pins on the
-       faces that run east to west, met3 pins on the others, both port-0
-       faces toward the logic between the macros, and the ``dout1`` faces on
-       40 um channels at the short edges with their capture flops. This
-       supersedes the R90 placement of R8; R8's channels and capture flops
-       stay.
+     - Both macros at the south end, 20 um from the west edge, ``u_sram0``
+       mirrored (MX) below ``u_sram1`` (R0): met4 pins on the faces that run
+       east to west, met3 pins on the others, the two port-0 faces across a
+       gap that holds their drivers and capture flops, and ``u_sram0``'s
+       ``dout1`` face on a 40 um channel at the south edge. This supersedes
+       the R90 placement of R8; R8's channels and capture flops stay. With
+       one macro at each end instead, global routing overflowed by 7,165 in
+       the strip beside the north macro.
      - ``check-floorplan`` orientation and channel checks, and the routing
        and drc checks of the controller's sign-off run
 

@@ -552,20 +552,22 @@ pin on a vertical edge needs a horizontal layer, and met2 and met4 are
 vertical in sky130, so met3 is the only choice below met5. The opposite long
 edge holds the two macros.
 
-The macros stand 30 um from the west edge, one at each short end: ``u_sram0``
-mirrored (MX) at the south end and ``u_sram1`` unturned (R0) at the north end.
-In these orientations the met4 pins (``din0``, ``dout0``, ``wmask0``,
-``dout1``, ``clk1`` and four address bits) lie on the faces that run east to
-west and leave the macro in met4's own direction, and the met3 pins (the
-other address bits, ``clk0`` and the selects) lie on the faces that run north
-to south and leave in met3's. Both port-0 faces look at the logic between the
-two macros, about 750 um of the height; both ``dout1`` faces look onto a
-channel of about 40 um along the die's short edges, which holds the ``dout1``
-capture flops in front of their pins for the macro's 27.6 fF output limit.
-The west channel (30 um) serves the met3 pins of the west faces, and the strip
-of about 117 um east of the macros joins the logic to the pin edge. Each
-macro's side pins sit on met3 tracks, and its ``dout1`` face lies about
-0.8 um inside a line of the global router's 6.9 um grid. Both limits at the
+Both macros stand at the south end, 20 um from the west edge: ``u_sram0``
+mirrored (MX) on a 40 um channel along the south edge, and ``u_sram1``
+unturned (R0) about 94 um above it. In these orientations the met4 pins
+(``din0``, ``dout0``, ``wmask0``, ``dout1``, ``clk1`` and four address bits)
+lie on the faces that run east to west and leave the macro in met4's own
+direction, and the met3 pins (the other address bits, ``clk0`` and the
+selects) lie on the faces that run north to south and leave in met3's. The
+two port-0 faces look at each other across the gap, which holds the shared
+address and control drivers and the ``dout0`` capture flops. ``u_sram1``'s
+``dout1`` face looks at the logic, which fills the north end beside the pin
+span, and ``u_sram0``'s looks at the south channel. Each ``dout1`` capture flop
+stands in front of its pin for the macro's 27.6 fF output limit. The strip of
+about 128 um east of the macros carries the gap's nets to the logic. Each
+macro's side pins sit on met3 tracks, and its bottom edge lies about 5.6 um
+above a line of the global router's 6.9 um grid, so that the pins of both
+faces fall in grid cells that the macro hardly covers. Both limits at the
 macro pins come from the typical-only macro views and are estimates.
 
 The first layout had the macros turned R90 along the west edge, so that
@@ -627,10 +629,10 @@ rounds the width up to 1.7 um, so that the height of twice the width is a
 multiple of the 3.4 um met5 pitch and the mirrored copies keep their pins and
 straps on the top's tracks. The result is exactly 1:2, with utilisation 54% at
 the floorplan and 58% after placement (``runs/r02_bank_place.rst``). The
-macros with their west channel take 30 + 683.1 = 713 um of the width, leaving
-about 117 um beside them, and the two macros with the channels at the short
-edges take 42 + 416.54 + 416.54 + 45 = 920 um of the height, leaving about
-748 um between them for logic.
+macros with their west channel take 20 + 683.1 = 703 um of the width, leaving
+about 128 um beside them, and the two macros with the south channel and the
+gap take 42 + 416.54 + 94 + 416.54 = 969 um of the height, leaving about
+700 um at the north end for logic.
 
 The controller has 567 signal pins (409 inputs, 158 outputs). On met3
 (0.68 um pitch), one pin on every second track takes 771 um, and the gaps

@@ -194,9 +194,15 @@ foreach {lower upper} {u_bank0 u_bank2 u_bank1 u_bank3} {
 # Placement regions
 # Port units and the register unit sit at the south end of the column, the
 # scheduler, crossbar, BIST engine and fail capture around the die center. Each
-# region is sized from its members' cell area at 25% density, which leaves room
-# for the scan flops, the port and repair buffers and the clock trees. The placer
-# honours only exclusive regions, so the taps inside a region join it too.
+# region is sized from its members' cell area at 15% density. The center
+# region holds the crossbar's wide multiplexers and meets about 1,800 nets from
+# the controllers' pins and the port units: at 25% (756 um tall) the global
+# route overflowed by about 90,000, almost all of it in and below that region,
+# and half of it over the controllers, where the top has no track. At 15% it is
+# about 1,260 um tall and spans the pin groups of both controller rows. Scan
+# flops and port and repair buffers bring both regions to about 20 to 25%, so a
+# placement density of 0.3 stays feasible. The placer honours only exclusive
+# regions, so the taps inside a region join it too.
 set region_x0 [expr {$west_edge + [um $halo_x]}]
 set region_x1 [expr {$east_edge - [um $halo_x]}]
 set region_width [expr {$region_x1 - $region_x0}]
@@ -214,13 +220,13 @@ proc members {patterns} {
     return $found
 }
 
-proc region_height {insts} {
+proc region_height {insts density} {
     set area 0
     foreach inst $insts {
         set master [$inst getMaster]
         set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
-    set height [expr {round($area / 0.25 / $::region_width)}]
+    set height [expr {round($area / $density / $::region_width)}]
     return [snap_up [expr {max($height, 20 * $::row_height)}] $::row_height]
 }
 
@@ -230,9 +236,9 @@ proc inside {inst box} {
 }
 
 set south_members [members {g_port* u_reg_if/* u_regs/*}]
-set south_height [region_height $south_members]
+set south_height [region_height $south_members 0.15]
 set centre_members [members {u_sched/* u_rsp_xbar/* u_bist_engine/* u_fail_capture/*}]
-set centre_height [region_height $centre_members]
+set centre_height [region_height $centre_members 0.15]
 set centre_y0 [expr {$die_centre_y - $centre_height / 2}]
 set centre_y0 [expr {$core_y0 + (($centre_y0 - $core_y0) / $row_height) * $row_height}]
 

@@ -12,15 +12,22 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Global placement
 # Not timing-driven: the placer's own repair buffers join no region, and it put
 # them outside the exclusive regions, up to 1.5 mm from their nets (setup WNS
-# -18 ns at ss against +4.7 ns without). The density of 0.5 spreads the
-# crossbar and scheduler, which took 15% off the global-route overflow.
-global_placement -density 0.5
+# -18 ns at ss against +4.7 ns without). A density of 0.5 took 15% off the
+# global-route overflow against the default, but still packed the crossbar into
+# half of its region (about 90,000 overflows). At 0.3 the cells spread over most
+# of their region. The routability mode is left off: its inflation (+51%) took
+# the regions past 0.3, the placer ended with cells piled on each other, and
+# legalising moved them 125 um on average (HPWL +48%, setup -36.7 ns at ss).
+global_placement -density 0.3
 
 # Scan chains
 source $::env(TOP_ROOT)/flow/smem/scan_stitch.tcl
 
 # Port buffers and electrical repair
+# Repair reads placement parasitics: without them it fell back on wire load
+# models, found 7 slew violations, and left 11,770 pins over the limit.
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
 # Legal placement
