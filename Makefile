@@ -9,6 +9,7 @@ export PYTHON_EXE ?= /opt/eda/bin/python
 
 all: test
 
+include flow/stamps.mk
 include flow/bank.mk
 include flow/top.mk
 include flow/checks/gate.mk

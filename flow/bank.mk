@@ -20,22 +20,23 @@ bank-synth: $(BANK_BUILD)/1_synth.odb
 bank-floorplan: $(BANK_BUILD)/2_floorplan.odb
 bank-place: $(BANK_BUILD)/3_place.odb
 
-$(BANK_VIEWS) &: flow/common/macro_views.py
+$(BANK_VIEWS) &: $(call stamp,bank_sram_views,flow/common/macro_views.py)
 	$(PYTHON_EXE) flow/common/macro_views.py $(BANK_BUILD)/views
 
-$(BANK_BUILD)/1_synth.odb: $(BANK_RTL) $(BANK_VIEWS) $(BANK_FLOW)/config.mk constraints/smem_bank.sdc
+$(BANK_BUILD)/1_synth.odb: $(BANK_VIEWS) \
+		$(call stamp,bank_synth,$(BANK_RTL) $(BANK_FLOW)/config.mk constraints/smem_bank.sdc)
 	TMPDIR=/tmp $(BANK_TIME) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BANK_CONFIG) \
 		WORK_HOME=$(abspath $(BANK_BUILD)) FLOW_VARIANT=base synth
 	cp $(BANK_ORFS)/1_2_yosys.v $(BANK_BUILD)/1_synth.v
 	cp $(BANK_ORFS)/1_synth.odb $@
 
-$(BANK_BUILD)/2_floorplan.odb: $(BANK_BUILD)/1_synth.odb $(BANK_COMMON) \
-		$(BANK_FLOW)/floorplan.tcl $(BANK_FLOW)/scan_replace.tcl $(BANK_FLOW)/pdn.tcl
+$(BANK_BUILD)/2_floorplan.odb: $(BANK_BUILD)/1_synth.odb $(call stamp,bank_floorplan,$(BANK_COMMON) \
+		$(BANK_FLOW)/floorplan.tcl $(BANK_FLOW)/scan_replace.tcl $(BANK_FLOW)/pdn.tcl)
 	$(BANK_TIME) $(BANK_OPENROAD) $(BANK_FLOW)/floorplan.tcl > $(BANK_BUILD)/2_floorplan.log 2>&1 \
 		|| (tail -20 $(BANK_BUILD)/2_floorplan.log; exit 1)
 
-$(BANK_BUILD)/3_place.odb: $(BANK_BUILD)/2_floorplan.odb $(BANK_COMMON) \
-		$(BANK_FLOW)/place.tcl $(BANK_FLOW)/scan_stitch.tcl $(BANK_FLOW)/report.tcl $(BANK_FLOW)/image.tcl
+$(BANK_BUILD)/3_place.odb: $(BANK_BUILD)/2_floorplan.odb $(call stamp,bank_place,$(BANK_COMMON) \
+		$(BANK_FLOW)/place.tcl $(BANK_FLOW)/scan_stitch.tcl $(BANK_FLOW)/report.tcl $(BANK_FLOW)/image.tcl)
 	$(BANK_TIME) $(BANK_OPENROAD) $(BANK_FLOW)/place.tcl > $(BANK_BUILD)/3_place.log 2>&1 \
 		|| (tail -20 $(BANK_BUILD)/3_place.log; exit 1)
 	for mode in func bist shift; do \
@@ -63,23 +64,24 @@ bank-route: $(BANK_BUILD)/5_route.odb
 bank-final: $(BANK_BUILD)/6_final.gds
 bank-views: $(BANK_LIBERTY) $(BANK_BUILD)/views/smem_bank.lef $(BANK_BUILD)/7_clock.log
 
-$(BANK_BUILD)/4_cts.odb: $(BANK_BUILD)/3_place.odb $(BANK_COMMON) \
-		$(BANK_FLOW)/load.tcl $(BANK_FLOW)/cts.tcl $(BANK_FLOW)/clock_report.tcl
+$(BANK_BUILD)/4_cts.odb: $(BANK_BUILD)/3_place.odb $(call stamp,bank_cts,$(BANK_COMMON) \
+		$(BANK_FLOW)/load.tcl $(BANK_FLOW)/cts.tcl $(BANK_FLOW)/clock_report.tcl)
 	BANK_DB=$< $(BANK_TIME) $(BANK_OPENROAD) $(BANK_FLOW)/cts.tcl > $(BANK_BUILD)/4_cts.log 2>&1 \
 		|| (tail -20 $(BANK_BUILD)/4_cts.log; exit 1)
 	BANK_DB=$@ $(BANK_OPENROAD) $(BANK_FLOW)/clock_report.tcl > $(BANK_BUILD)/4_cts_clock.log 2>&1
 
 # Global routing is its own step, so that overflow is seen before the long detailed route
-$(BANK_BUILD)/5_1_grt.odb: $(BANK_BUILD)/4_cts.odb $(BANK_COMMON) $(BANK_FLOW)/load.tcl $(BANK_FLOW)/global_route.tcl
+$(BANK_BUILD)/5_1_grt.odb: $(BANK_BUILD)/4_cts.odb \
+		$(call stamp,bank_grt,$(BANK_COMMON) $(BANK_FLOW)/load.tcl $(BANK_FLOW)/global_route.tcl)
 	BANK_DB=$< BANK_TREE=1 $(BANK_TIME) $(BANK_OPENROAD) $(BANK_FLOW)/global_route.tcl \
 		> $(BANK_BUILD)/5_1_grt.log 2>&1 || (tail -20 $(BANK_BUILD)/5_1_grt.log; exit 1)
 
-$(BANK_BUILD)/5_route.odb: $(BANK_BUILD)/5_1_grt.odb $(BANK_FLOW)/detail_route.tcl
+$(BANK_BUILD)/5_route.odb: $(BANK_BUILD)/5_1_grt.odb $(call stamp,bank_route,$(BANK_FLOW)/detail_route.tcl)
 	$(BANK_TIME) $(BANK_OPENROAD) $(BANK_FLOW)/detail_route.tcl > $(BANK_BUILD)/5_route.log 2>&1 \
 		|| (tail -20 $(BANK_BUILD)/5_route.log; exit 1)
 
 $(BANK_BUILD)/6_final.odb $(BANK_BUILD)/6_final.def $(BANK_BUILD)/6_final.v &: \
-		$(BANK_BUILD)/5_route.odb $(BANK_FLOW)/final.tcl
+		$(BANK_BUILD)/5_route.odb $(call stamp,bank_final,$(BANK_FLOW)/final.tcl)
 	$(BANK_TIME) $(BANK_OPENROAD) $(BANK_FLOW)/final.tcl > $(BANK_BUILD)/6_final.log 2>&1 \
 		|| (tail -20 $(BANK_BUILD)/6_final.log; exit 1)
 
@@ -95,13 +97,15 @@ $(BANK_BUILD)/6_final.gds: $(BANK_BUILD)/6_final.def $(BANK_BUILD)/klayout.lyt
 		-rd tech_file=$(BANK_BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
 		> $(BANK_BUILD)/6_gds.log 2>&1 || (tail -20 $(BANK_BUILD)/6_gds.log; exit 1)
 
-$(BANK_BUILD)/views/smem_bank_%.lib: $(BANK_BUILD)/6_final.odb $(BANK_FLOW)/views.tcl constraints/smem_bank.sdc
+$(BANK_BUILD)/views/smem_bank_%.lib: $(BANK_BUILD)/6_final.odb \
+		$(call stamp,bank_views,$(BANK_FLOW)/views.tcl constraints/smem_bank.sdc)
 	BANK_CORNER=$* $(BANK_TIME) $(BANK_OPENROAD) $(BANK_FLOW)/views.tcl > $(BANK_BUILD)/7_views_$*.log 2>&1 \
 		|| (tail -20 $(BANK_BUILD)/7_views_$*.log; exit 1)
 
 # The typical session also writes the abstract
 $(BANK_BUILD)/views/smem_bank.lef: $(BANK_BUILD)/views/smem_bank_tt_025C_1v80.lib ;
 
-$(BANK_BUILD)/7_clock.log: $(BANK_BUILD)/views/smem_bank_tt_025C_1v80.lib $(BANK_FLOW)/clock_report.tcl
+$(BANK_BUILD)/7_clock.log: $(BANK_BUILD)/views/smem_bank_tt_025C_1v80.lib \
+		$(call stamp,bank_clock,$(BANK_FLOW)/clock_report.tcl flow/common/rc.tcl constraints/smem_bank.sdc)
 	BANK_DB=$(BANK_BUILD)/6_final.odb BANK_SPEF=$(BANK_BUILD)/views/smem_bank_tt_025C_1v80.spef \
 		$(BANK_OPENROAD) $(BANK_FLOW)/clock_report.tcl > $@ 2>&1

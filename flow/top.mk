@@ -14,7 +14,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The bank's final views replace the ones written from its placed database as
 # soon as all of them exist. The bank abstract gets a run-time copy with a gate
 # area on every input pin, because OpenROAD's abstract has no antenna values.
-TOP_NETLIST ?= $(TOP_BUILD)/results/sky130hd/smem/base/1_2_yosys.v
+TOP_SYNTH_NETLIST := $(TOP_BUILD)/results/sky130hd/smem/base/1_2_yosys.v
+TOP_NETLIST ?= $(TOP_SYNTH_NETLIST)
 TOP_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 TOP_BANK_FINAL := $(TOP_ROOT)/build/bank/views
 TOP_BANK_VIEWS ?= $(if $(filter 4,$(words $(wildcard $(TOP_BANK_FINAL)/smem_bank.lef \
@@ -22,6 +23,11 @@ TOP_BANK_VIEWS ?= $(if $(filter 4,$(words $(wildcard $(TOP_BANK_FINAL)/smem_bank
 TOP_BANK_LEF ?= $(TOP_BUILD)/bank/smem_bank.lef
 TOP_BANK_GDS ?= $(TOP_ROOT)/build/bank/6_final.gds
 TOP_BANK_ODB ?= $(lastword $(sort $(wildcard $(TOP_ROOT)/build/bank/[0-9]*.odb)))
+TOP_PLACED_VIEWS := $(TOP_BUILD)/views/smem_bank.lef \
+    $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/views/smem_bank_$(corner).lib)
+
+# Every own stage reads these through setup.tcl
+TOP_SETUP := flow/smem/setup.tcl constraints/smem.sdc
 
 TOP_RUN = env TMPDIR=/tmp \
     TOP_ROOT=$(TOP_ROOT) TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) \
@@ -32,11 +38,21 @@ TOP_RUN = env TMPDIR=/tmp \
 
 .PHONY: top top-synth top-views top-bank-lef top-floorplan top-place top-cts top-grt top-route top-final
 
-top: top-synth top-bank-lef top-floorplan top-place top-cts top-grt top-route top-final
+top: top-synth top-final
+top-synth: $(TOP_BUILD)/1_synth.v
+top-views: $(TOP_PLACED_VIEWS)
+top-bank-lef: $(TOP_BANK_LEF)
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+top-place: $(TOP_BUILD)/3_place.odb
+top-cts: $(TOP_BUILD)/4_cts.odb
+top-grt: $(TOP_BUILD)/5_1_grt.odb
+top-route: $(TOP_BUILD)/5_route.odb
+top-final: $(TOP_BUILD)/6_final.gds
 
-# Synthesis takes under a minute, so it always runs afresh: ORFS does not track
-# changes to the configuration.
-top-synth:
+# ORFS does not track changes to the configuration, so its synthesis results
+# are cleared and each run starts afresh.
+$(TOP_BUILD)/1_synth.v $(TOP_SYNTH_NETLIST) &: $(call stamp,top_synth,$(wildcard rtl/*.sv) \
+	    flow/smem/config.mk flow/smem/synth_canonicalize.tcl constraints/smem.sdc)
 	mkdir -p $(TOP_BUILD)/logs
 	rm -f $(TOP_BUILD)/results/sky130hd/smem/base/1_*
 	TMPDIR=/tmp /usr/bin/time -f "synthesis: %e s elapsed, %M KB peak" \
@@ -46,7 +62,10 @@ top-synth:
 	cp $(TOP_NETLIST) $(TOP_BUILD)/1_synth.v
 
 # Bank abstract and timing views, one openroad session per corner
-top-views:
+# TOP_BANK_ODB is the bank's latest database, so a bank stage that finishes
+# makes these views, and the top stages that read them, out of date.
+$(TOP_PLACED_VIEWS) &: $(TOP_BANK_ODB) \
+	    $(call stamp,top_views,flow/smem/bank_views.tcl flow/common/rc.tcl constraints/smem_bank.sdc)
 	mkdir -p $(TOP_BUILD)/views $(TOP_BUILD)/logs
 	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
 	    env TOP_CORNER=$$corner TOP_BANK_ODB=$(TOP_BANK_ODB) $(TOP_RUN) \
@@ -54,18 +73,23 @@ top-views:
 	        || { tail -n 25 $(TOP_BUILD)/logs/views_$$corner.log; exit 1; }; \
 	done
 
-top-bank-lef:
+$(TOP_BANK_LEF): $(TOP_BANK_VIEWS)/smem_bank.lef
 	mkdir -p $(dir $(TOP_BANK_LEF))
 	@echo "bank views from $(TOP_BANK_VIEWS)"
 	awk '{ print } /DIRECTION INPUT ;/ { print "    ANTENNAGATEAREA 0.06 ;" }' \
 	    $(TOP_BANK_VIEWS)/smem_bank.lef > $(TOP_BANK_LEF)
 
-top-floorplan: top-bank-lef
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_BANK_LEF) \
+	    $(foreach corner,$(TOP_CORNERS),$(TOP_BANK_VIEWS)/smem_bank_$(corner).lib) \
+	    $(call stamp,top_floorplan,$(TOP_SETUP) flow/smem/floorplan.tcl flow/smem/pdn.tcl \
+	        flow/smem_bank/scan_replace.tcl)
 	mkdir -p $(TOP_BUILD)/logs
 	$(TOP_RUN) $(TOP_ROOT)/flow/smem/floorplan.tcl > $(TOP_BUILD)/logs/2_floorplan.log 2>&1; \
 	    status=$$?; tail -n 25 $(TOP_BUILD)/logs/2_floorplan.log; exit $$status
 
-top-place:
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb \
+	    $(call stamp,top_place,$(TOP_SETUP) flow/smem/place.tcl flow/smem/scan_stitch.tcl \
+	        flow/smem/layout_image.py)
 	mkdir -p $(TOP_BUILD)/logs
 	$(TOP_RUN) $(TOP_ROOT)/flow/smem/place.tcl > $(TOP_BUILD)/logs/3_place.log 2>&1; \
 	    status=$$?; tail -n 25 $(TOP_BUILD)/logs/3_place.log; exit $$status
@@ -75,27 +99,34 @@ top-place:
 	    -rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	        $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(TOP_BANK_LEF)"
 
-top-cts:
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(call stamp,top_cts,$(TOP_SETUP) flow/smem/cts.tcl)
 	$(TOP_RUN) $(TOP_ROOT)/flow/smem/cts.tcl > $(TOP_BUILD)/logs/4_cts.log 2>&1; \
 	    status=$$?; tail -n 25 $(TOP_BUILD)/logs/4_cts.log; exit $$status
 
 # Global routing ends in its own database, so that congestion and timing can be
 # judged before detailed routing.
-top-grt:
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb \
+	    $(call stamp,top_grt,$(TOP_SETUP) flow/smem/global_route.tcl)
 	$(TOP_RUN) $(TOP_ROOT)/flow/smem/global_route.tcl > $(TOP_BUILD)/logs/5_1_grt.log 2>&1; \
 	    status=$$?; tail -n 25 $(TOP_BUILD)/logs/5_1_grt.log; exit $$status
 
-top-route:
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_grt.odb $(call stamp,top_route,$(TOP_SETUP) flow/smem/route.tcl)
 	$(TOP_RUN) $(TOP_ROOT)/flow/smem/route.tcl > $(TOP_BUILD)/logs/5_route.log 2>&1; \
 	    status=$$?; tail -n 25 $(TOP_BUILD)/logs/5_route.log; exit $$status
 
-# Final database, then the GDS with the bank's and the cells' layouts merged in.
-# The bank's GDS already holds the SRAM layout, which a second read would
-# duplicate. The LEF paths of the KLayout technology count from the DEF's folder.
+# Final database
+# The stamp carries TOP_FINAL_FROM, so that a final view taken from another
+# stage's database is not mistaken for a current one.
 TOP_FINAL_FROM ?= 5_route
-top-final:
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v &: $(TOP_BUILD)/$(TOP_FINAL_FROM).odb \
+	    $(call stamp,top_final,$(TOP_SETUP) flow/smem/final.tcl,TOP_FINAL_FROM=$(TOP_FINAL_FROM))
 	TOP_FINAL_FROM=$(TOP_FINAL_FROM) $(TOP_RUN) $(TOP_ROOT)/flow/smem/final.tcl > $(TOP_BUILD)/logs/6_final.log 2>&1; \
 	    status=$$?; tail -n 25 $(TOP_BUILD)/logs/6_final.log; exit $$status
+
+# GDS with the bank's and the cells' layouts merged in
+# The bank's GDS already holds the SRAM layout, which a second read would
+# duplicate. The LEF paths of the KLayout technology count from the DEF's folder.
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_BANK_LEF) $(TOP_BANK_GDS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	    --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt --output $(TOP_BUILD)/smem.lyt \
 	    --lef-files $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \

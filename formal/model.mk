@@ -7,9 +7,12 @@ MODEL_TIMEOUT := 300
 
 model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.log)
 
-$(MODEL_BUILD)/%.c: formal/%.m
+# Each model follows its own source's stamp
+$(foreach name,$(MODEL_NAMES),$(eval $(MODEL_BUILD)/$(name).c: $(call stamp,model_$(name),formal/$(name).m)))
+
+$(MODEL_BUILD)/%.c:
 	mkdir -p $(MODEL_BUILD)
-	rumur --threads $(MODEL_THREADS) --output $@ $<
+	rumur --threads $(MODEL_THREADS) --output $@ formal/$*.m
 
 $(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
 	cc -O2 -mcx16 -o $@ $< -lpthread

@@ -46,7 +46,9 @@ check-floorplan-fault:
 		--settings $(CHECKS)/faults/routing_layers.tcl,$(CHECKS)/faults/floorplan_layers.log,routing setting .* met5 .*FAIL)
 
 # Scan shift simulation
-$(CHECKS)/bank_place.v: build/bank/3_place.odb $(CHECK_SCRIPTS)/write_netlist.py
+CHECK_NETLIST_STAMP := $(call stamp,check_netlist,$(CHECK_SCRIPTS)/write_netlist.py)
+
+$(CHECKS)/bank_place.v: build/bank/3_place.odb $(CHECK_NETLIST_STAMP)
 	mkdir -p $(CHECKS)
 	$(CHECK_TIME) $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/write_netlist.py $< $@
 
@@ -54,7 +56,7 @@ scan-sim: $(SCAN_NETLIST)
 	$(CHECK_TIME) python3 $(CHECK_SCRIPTS)/scan_sim.py --netlist $(SCAN_NETLIST) --top $(SCAN_TOP) \
 		--chains $(SCAN_CHAINS) --work $(CHECKS)/scan_sim --report $(CHECKS)/scan_sim.rpt
 
-$(CHECKS)/top_place.v: build/top/3_place.odb $(CHECK_SCRIPTS)/write_netlist.py
+$(CHECKS)/top_place.v: $(TOP_BUILD)/3_place.odb $(CHECK_NETLIST_STAMP)
 	mkdir -p $(CHECKS)
 	$(CHECK_TIME) $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/write_netlist.py $< $@
 

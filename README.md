@@ -55,7 +55,9 @@ contain. rumur is needed for `make model` only.
 | `make model` | the Murphi models of the BIST ownership exchange and the scheduler |
 | `make bank-place`, `make top-place` | each level's flow through placement, outputs in `build/` |
 
-`build/` is where every result goes; it starts empty in a fresh checkout.
+`build/` is where every result goes; it starts empty in a fresh checkout. A stage is redone when
+the content of its sources changes, not their dates: `build/stamps/` holds their checksums, so
+`touch` does not force a stage, and removing its output does.
 
 ## Layout of the repository
 
