@@ -3,7 +3,6 @@
 source $::env(TOP_ROOT)/flow/smem/setup.tcl
 
 read_db $::env(TOP_BUILD)/3_place.odb
-release_regions
 read_constraints
 set_estimate_rc
 set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}

@@ -31,8 +31,12 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
 # Legal placement
-adopt_into_regions
+# The regions end with global placement. The legaliser packs the members of an
+# exclusive region in its own way, which moved them 144 um on average (HPWL
+# +49%, setup -54.7 ns at ss before repair); without the regions every cell
+# moved 1.3 um on average.
 report_region_usage
+release_regions
 save_stage 3_1_global
 detailed_placement
 
@@ -42,7 +46,6 @@ detailed_placement
 estimate_parasitics -placement
 report_slack "before setup repair"
 repair_timing -setup -setup_margin 0.3 -max_passes 20
-adopt_into_regions
 detailed_placement
 optimize_mirroring
 check_placement -verbose

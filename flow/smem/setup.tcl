@@ -52,30 +52,7 @@ proc set_estimate_rc {} {
     set_wire_rc -clock -layer met4
 }
 
-# Region members
-# New buffers join no region, and the legaliser would push those that lie in an
-# exclusive region out of it, or fail on them. Each joins the region that it
-# lies in or within 40 um of (port buffers sit at the die edge).
-proc adopt_into_regions {} {
-    set block [ord::get_db_block]
-    set reach [expr {40 * [$block getDbUnitsPerMicron]}]
-    foreach region [$block getRegions] {
-        set box [lindex [$region getBoundaries] 0]
-        set group [lindex [$region getGroups] 0]
-        set adopted 0
-        foreach inst [$block getInsts] {
-            if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
-            lassign [$inst getLocation] x y
-            if {$x >= [$box xMin] - $reach && $x < [$box xMax] + $reach
-                    && $y >= [$box yMin] - $reach && $y < [$box yMax] + $reach} {
-                $group addInst $inst
-                incr adopted
-            }
-        }
-        puts "region [$region getName]: $adopted new cells"
-    }
-}
-
+# Region fill
 proc report_region_usage {} {
     set block [ord::get_db_block]
     foreach region [$block getRegions] {
@@ -97,30 +74,21 @@ proc report_region_usage {} {
     }
 }
 
-# Legal placement with the region members of any new cells
+# Legal placement
 # A cell that the legaliser can't place within its default reach is reported
 # with its place, and the legaliser runs again with a reach of 2 by 0.5 mm.
 proc legalize {} {
-    adopt_into_regions
     if {[catch {detailed_placement} message]} {
         puts "legalize: $message"
-        if {[regexp {instance (\S+)\.} $message -> name]} {
-            set inst [[ord::get_db_block] findInst $name]
-            if {$inst ne "NULL"} {
-                set group [$inst getGroup]
-                puts "legalize: $name [[$inst getMaster] getName] at [$inst getLocation], group [expr {$group eq "NULL" ? "none" : [$group getName]}]"
-            }
-        }
-        report_region_usage
         detailed_placement -max_displacement {2000 500}
     }
 }
 
-# Fences end with placement
-# After placement the fences only hinder legalisation: repairs put buffers
-# beside their nets, and with a region's members held inside it the legaliser
-# failed on scheduler cells (DPL-0017) or moved cells up to 1.5 mm. Every cell
-# keeps its place and the regions are dropped.
+# Fences end with global placement
+# After it the fences only hinder legalisation: repairs put buffers beside their
+# nets, and with a region's members held inside it the legaliser failed on
+# scheduler cells (DPL-0017) or moved cells up to 1.5 mm. Every cell keeps its
+# place and the regions are dropped.
 proc release_regions {} {
     set block [ord::get_db_block]
     foreach region [$block getRegions] {

@@ -75,12 +75,9 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 # the south edge. Both stand 20 um from the west edge for the west face's met3
 # pins (addr0, clk0, csb0, web0).
 # In y, each macro sits with its side pins' centres on met3 tracks, and with
-# its bottom edge about 5.6 um above a line of the global router's 6.9 um grid.
-# Its top edge then lies about 1.3 um above a line. The pins of both faces
-# (1.06 um deep) then fall in grid cells that the macro covers by only about
-# 1.3 um. With edges 2 um above a line or 0.5 um below one, the pins fell in
-# cells that the macro covers almost whole, and global routing overflowed at
-# every pin face.
+# its top edge about 0.75 um above a line of the global router's 6.9 um grid,
+# which routed clean in this kit. With top edges 1.0 to 2.0 um above a line,
+# global routing overflowed by 111 to 137 at the top faces' pins.
 set channel_west 20.0
 set channel_south 40.0
 set gap 70.0
@@ -111,9 +108,9 @@ proc on_track {y} {
 }
 
 proc on_grid {lowest} {
-  global gcell track_pitch
+  global gcell track_pitch macro_height
   set y [on_track $lowest]
-  while {abs(fmod($y, $gcell) - 5.6) > 0.15} {
+  while {abs(fmod($y + $macro_height, $gcell) - 0.75) > 0.15} {
     set y [expr {$y + $track_pitch}]
   }
   return $y

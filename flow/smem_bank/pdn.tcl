@@ -24,15 +24,13 @@ add_pdn_connect -grid core -layers {met4 met5}
 # and can only be reached from met5. In R0 and MX each ring has a met4 stripe
 # of each supply running north to south along both short faces, so every met5
 # strap that crosses a macro lands on all four. The met5 straps are pairs of
-# 1.6 um straps, 1.8 um apart, every 54.4 um across the whole core, macros
-# included; each channel at a short edge of the die and the gap between the
-# macros get a pair in their middle as well, because the met4 straps there are
-# cut off by the macros. pdngen drops the second of two close straps given one
-# at a time, so every pair goes in as one stripe with its spacing.
+# 1.6 um straps, 1.8 um apart, every 54.4 um from the north edge of the core,
+# whatever the macros' places, so that the block's supply pins, which the top
+# continues, stay where they are. pdngen drops the second of two close straps
+# given one at a time, so every pair goes in as one stripe with its spacing.
 set core [$block getCoreArea]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
-set macro_rows {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set ring 0
@@ -50,41 +48,18 @@ foreach inst [$block getInsts] {
     if {$ring != 4} {
       error "pdn: [$inst getName] has $ring met4 ring stripes running north to south, expected 4"
     }
-    lappend macro_rows [list [expr {[[$inst getBBox] yMin] / double($dbu)}] [expr {[[$inst getBBox] yMax] / double($dbu)}]]
   }
 }
-set macro_rows [lsort -real -index 0 $macro_rows]
 
 set strap_width 1.6
 set strap_spacing 1.8
 set pair_pitch 54.4
-set clearance 5.0
 set pair_height [expr {2 * $strap_width + $strap_spacing}]
 
-set centers {}
-set below $core_y0
-foreach row $macro_rows {
-  lappend centers [expr {($below + [lindex $row 0]) / 2.0}]
-  set below [lindex $row 1]
-}
-lappend centers [expr {($below + $core_y1) / 2.0}]
-for {set center [expr {$core_y1 - $pair_pitch / 2.0}]} {$center > $core_y0} {set center [expr {$center - $pair_pitch}]} {
-  lappend centers $center
-}
-
 set pairs {}
-foreach center $centers {
-  set low [expr {$center - $pair_height / 2.0}]
-  set high [expr {$center + $pair_height / 2.0}]
-  set free [expr {$low > $core_y0 && $high < $core_y1}]
-  foreach pair $pairs {
-    if {$low < [lindex $pair 2] + $clearance && $high > [lindex $pair 1] - $clearance} {
-      set free 0
-    }
-  }
-  if {$free} {
-    lappend pairs [list GROUND $low $high $strap_width $strap_spacing]
-  }
+for {set center [expr {$core_y1 - $pair_pitch / 2.0}]} {$center - $pair_height / 2.0 > $core_y0} {set center [expr {$center - $pair_pitch}]} {
+  lappend pairs [list GROUND [expr {$center - $pair_height / 2.0}] [expr {$center + $pair_height / 2.0}] \
+    $strap_width $strap_spacing]
 }
 
 foreach pair [lsort -real -index 1 $pairs] {
