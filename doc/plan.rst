@@ -582,15 +582,16 @@ north-west) and R180 (``u_bank3``, north-east). Every pin group then faces the
 center column at the end nearest the die center, and one set of port budgets
 holds in all four contexts.
 
-The center column is 400.52 um wide (400 um rounded up to whole met4
-tracks) for its 725 south-edge pins on met2 and met4, with the power straps
-kept out of the pin zone. Two exclusive placement regions (fences) hold its
-logic. The south fence takes the port units, ``smem_reg_if`` and
-``smem_regs``, and the center fence takes the scheduler, crossbar, BIST
-engine and fail capture. Each fence is sized from its cells at 35% density.
-The channel between the two controllers of a column is ten rows (27.2 um),
-and a soft blockage keeps it for buffers. The column width is checked again
-at the first global route.
+The center column is 761.16 um wide (760 um rounded up to whole met4
+tracks). Its 725 south-edge pins on met2 and met4 would fit in 400 um, but
+the column must also carry about 1,800 vertical nets where the port buses
+meet the south controllers' pin groups (see Center column below). Two
+exclusive placement regions (fences) hold its logic while it is placed. The
+south fence takes the port units, ``smem_reg_if`` and ``smem_regs``, and the
+center fence takes the scheduler, crossbar, BIST engine and fail capture.
+Each fence is sized from its cells at 15% density, and the fences are dropped
+before the cells are legalised. The channel between the two controllers of a
+column is ten rows (27.2 um), and a soft blockage keeps it for buffers.
 
 Controllers route signals on met1 to met4 and the top on met1 to met5.
 
@@ -671,8 +672,11 @@ The core is 2 x 839.8 + 400.52 = 2,080.12 um wide and
 west edges, 5.44 um at the north and a pin zone of 21.76 um (eight rows) at
 the south, which gives a die of 2091.16 x 3413.60 um, 7.14 mm2
 (``runs/r03_top_place.rst``). The first global route overflowed at that width
-(met2 89% used), so the column is 600 um since ``runs/r05_top_first_pass.rst``
-and the die 2292 x 3414 um; the pin count no longer sets the column width.
+(met2 89% used), and at 600 um it still overflowed by about 50,800 between
+y = 1,000 and 1,700 um, where the port buses meet the south controllers' pin
+groups (``runs/r07_top_column.rst``). The column is therefore 761.16 um wide
+and the die 2451.80 x 3413.60 um (8.37 mm2). The pin count no longer sets the
+column width.
 
 Queue depth and cell counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

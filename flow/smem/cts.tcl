@@ -41,7 +41,7 @@ set gated_nets [lmap entry $gates {[[[lindex $entry 0] getInst] findITerm GCLK] 
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -clk_nets [join [concat clk clk_reg [lmap net $gated_nets {$net getName}]]] \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets -apply_ndr none
 legalize
 
 set ::clock_tree_built 1

@@ -12,19 +12,20 @@ set reports $::env(TOP_BUILD)/reports
 file mkdir $reports
 
 # Layers
-# Signals use met1 to met5 and the clock trees met3 to met5. About 700 nets
-# run the 1.2 mm between the port units and the scheduler on the column's
-# vertical tracks (met2 and met4 between the power straps), so only met1,
-# which carries the cell pins, keeps a large share back for detailed routing.
+# Signals use met1 to met5 and the clock trees met3 to met5. About 1,700 nets
+# run north and south through the column (the port buses and the controllers'
+# request lanes), so the vertical layers keep almost all their tracks for
+# global routing; at 0.2 on met2 the column overflowed by 35,000 even at
+# 760 um. met1, which carries the cell pins, keeps a share back.
 set_routing_layers -signal met1-met5 -clock met3-met5
-set_global_routing_layer_adjustment met1 0.5
-set_global_routing_layer_adjustment met2 0.2
-set_global_routing_layer_adjustment met3 0.15
-set_global_routing_layer_adjustment met4 0.1
-set_global_routing_layer_adjustment met5 0.1
+set_global_routing_layer_adjustment met1 0.3
+set_global_routing_layer_adjustment met2 0.05
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.0
+set_global_routing_layer_adjustment met5 0.0
 
 # Global route
-global_route -congestion_iterations 5 -allow_congestion \
+global_route -congestion_iterations 50 -allow_congestion \
     -congestion_report_file $reports/5_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_slack "global route"

@@ -75,9 +75,12 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 # the south edge. Both stand 20 um from the west edge for the west face's met3
 # pins (addr0, clk0, csb0, web0).
 # In y, each macro sits with its side pins' centres on met3 tracks, and with
-# its top edge about 0.75 um above a line of the global router's 6.9 um grid,
-# which routed clean in this kit. With top edges 1.0 to 2.0 um above a line,
-# global routing overflowed by 111 to 137 at the top faces' pins.
+# its top edge 0.56 to 0.70 um above a line of the global router's 6.9 um grid.
+# The global router takes the vertical capacity out of a grid cell that the
+# macro covers in part, and the top-face pins, 1.06 um deep, must lie in a cell
+# that keeps it. With top edges 0.8 to 2.0 um above a line, 111 to 155
+# overflows stayed in the cells of those pins; the bottom faces routed at any
+# position.
 set channel_west 20.0
 set channel_south 40.0
 set gap 70.0
@@ -110,7 +113,7 @@ proc on_track {y} {
 proc on_grid {lowest} {
   global gcell track_pitch macro_height
   set y [on_track $lowest]
-  while {abs(fmod($y + $macro_height, $gcell) - 0.75) > 0.15} {
+  while {abs(fmod($y + $macro_height, $gcell) - 0.63) > 0.07} {
     set y [expr {$y + $track_pitch}]
   }
   return $y

@@ -10,17 +10,14 @@ set_propagated_clock [all_clocks]
 # signal pin enters on it.
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_global_routing_layer_adjustment met1 0.40
-set_global_routing_layer_adjustment met2 0.30
+set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.10
 
-# About 150 overflows stay where the top faces' met4 pins lie: the router's
-# grid cell that holds them is partly covered by the macro and gets no vertical
-# capacity, wherever the macro stands on the 6.9 um grid (edges 0.6 to 2.0 um
-# above a line were tried). The detailed router reaches those pins in met4's
-# own direction, so the global route goes on with them.
+# The incremental router used for repair and antennas refuses any overflow
+# (GRT-0232), so the global route must end clean.
 pin_access
-global_route -congestion_iterations 50 -allow_congestion \
+global_route -congestion_iterations 50 \
   -congestion_report_file build/bank/5_1_congestion.rpt -verbose
 
 # Repair on the routed estimate
@@ -31,7 +28,7 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -max_passes 10
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file build/bank/5_1_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file build/bank/5_1_congestion_repair.rpt
 global_connect
 estimate_parasitics -global_routing
 report_slack "after repair"
@@ -42,15 +39,6 @@ report_slack "after repair"
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 global_connect
 
-# Diodes load their nets, and in the first routed run a long net with eleven of
-# them ended 0.12 ns over the slew limit, so the nets are repaired once more
-# with the diodes in place.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file build/bank/5_1_congestion_antenna.rpt
-global_connect
 check_placement -verbose
 check_antennas -report_file build/bank/5_1_antennas.rpt
 

@@ -107,6 +107,16 @@ set escape [odb::dbBlockage_create $block \
   [expr {[$core xMax] - $strip}] [expr {$pin_low - $strip}] [$core xMax] [$core yMax]]
 $escape setSoft
 
+# Strip beside the north macro
+# Every net between the gap and the logic runs north through the strip east
+# of u_sram1, and with logic placed there as well global routing overflowed
+# by about 140 at its north end. The strip is blocked softly, so that it
+# holds only repair buffers.
+set north_macro [$block findInst u_sram1/u_macro]
+set strip_box [$north_macro getBBox]
+set beside [odb::dbBlockage_create $block [$strip_box xMax] [$strip_box yMin] [$core xMax] [$strip_box yMax]]
+$beside setSoft
+
 # Global placement
 # At a density of 0.60 the lane registers and queues were packed into a strip
 # 140 um wide along the pin edge, and global routing overflowed there by 4,300
@@ -135,8 +145,11 @@ repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 # The gain-based buffering of -pre_placement builds fanout trees for scan_en
 # and test_mode, which plain repair strings into long chains. A second pass
 # with 20% margin clears the slews that it leaves near the limit.
-repair_design -pre_placement
-repair_design -slew_margin 20 -cap_margin 20
+# Nets between the gap and the logic run 500 to 900 um. Left whole, global
+# routing's antenna repair put 2,300 diodes on them and still left 19 nets
+# over the ratio, so wires are buffered every 400 um.
+repair_design -pre_placement -max_wire_length 400
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 400
 
 # Legalisation
 # conb_1 beside some cells breaks npc.2, so it gets a site of room on each side
@@ -147,7 +160,7 @@ detailed_placement
 # met4, and some buffers land there. Legalising moves them up to 200 um, so
 # the nets are repaired once more from the legal places.
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 400
 detailed_placement
 check_placement -verbose
 

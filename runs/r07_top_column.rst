@@ -1,0 +1,76 @@
+Top level: spreading the center logic and widening the column
+===============================================================
+
+The first pass of the top (``runs/r05_top_first_pass.rst``) ended its global route with about
+90,800 overflows around the center column and was never detail-routed. These runs found three
+causes, one after the other, and were judged at placement and global route.
+
+Crowded center region
+---------------------
+
+The center region was sized at 25% density (756 um tall) and placed at a density of 0.5, so the
+crossbar and scheduler filled about half of it. The congestion report put the overflow between
+y = 1,000 and 1,800 um, half of it in the column and half over the controllers, where the top has
+no track at all. Both regions are now sized at 15% and placed at 0.3. The routability mode was
+tried as well, but its cell inflation (+51%) took the regions past 0.3, and it is off.
+
+Legalising inside the fences
+----------------------------
+
+With the spread placement, setup at ss read -36.7 ns before repair, and the legaliser's own lines
+showed why::
+
+    average displacement      144.2 u
+    max displacement          759.3 u
+    delta HPWL                   49 %
+
+The legaliser packs the members of an exclusive region in its own way, away from their global
+places. Legalising the same database with the regions removed moved every cell 1.3 um on average
+with no change in wirelength, so the regions are now released right after global placement. The
+first repair also read no parasitics (``EST-0027``, wire load models): it found 7 slew violations
+and left 11,770 pins over the limit. It now runs after ``estimate_parasitics -placement``.
+
+Column width
+------------
+
+At 600 um the spread placement still overflowed by 50,805 at global route::
+
+    met2            454344        282272           62.13%             2 / 10 / 32771
+    met4            247471        120699           48.77%             1 /  7 / 7577
+    Total          1424981        621511           43.62%            14 / 23 / 50805
+
+The overflow lay between y = 1,000 and 1,700 um, where the four port buses (about 600 nets) run
+north past the south controllers' pin groups (about 1,100 more nets). About 17% more vertical
+tracks were wanted than the column held, so it is 760 um now and the die 2451.8 x 3413.6 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - column
+     - regions, placement density
+     - setup WNS at ss before / after placement repair
+     - global route overflow
+   * - r05
+     - 600 um
+     - 25%, 0.5, legalised in the fences
+     - -10.8 / -0.111 ns
+     - about 90,800
+   * - r07a
+     - 600 um
+     - 15%, 0.3 and routability mode, in the fences
+     - -36.7 / not finished
+     - not run
+   * - r07b
+     - 600 um
+     - 15%, 0.3, released before legalising
+     - -7.28 / +0.339 ns
+     - 50,805
+   * - r07c
+     - 760 um
+     - 15%, 0.3, released before legalising
+     - -6.92 / +0.087 ns
+     - see below
+
+All figures rest on the controller's timing views from its clock-tree database and on the
+macros' typical-only views, so they are estimates.
