@@ -5,7 +5,7 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 export PYTHON_EXE ?= /opt/eda/bin/python
 
-.PHONY: all test ci sim model pytest signoff-quick early clean
+.PHONY: all test ci sim model pytest signoff clean
 
 all: test
 
@@ -27,6 +27,18 @@ pytest:
 # The landing checks (the README's test command)
 test ci:
 	bash .ci/checks.sh
+
+# Release sign-off, outside CI: both levels to GDS, the sign-off command on
+# each, then the project's own checks. The top is a make of its own, so that
+# it reads the controller's final views, which don't exist when this one starts.
+signoff:
+	$(MAKE) bank
+	$(MAKE) top
+	status=0; \
+	signoff run signoff/smem_bank.toml -j 8 || status=1; \
+	signoff run signoff/smem.toml -j 8 || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -80,8 +80,14 @@ $(BANK_BUILD)/5_route.odb: $(BANK_BUILD)/5_1_grt.odb $(call stamp,bank_route,$(B
 	$(BANK_TIME) $(BANK_OPENROAD) $(BANK_FLOW)/detail_route.tcl > $(BANK_BUILD)/5_route.log 2>&1 \
 		|| (tail -20 $(BANK_BUILD)/5_route.log; exit 1)
 
+# Last repairs on the extracted routed database
+$(BANK_BUILD)/5_2_eco.odb: $(BANK_BUILD)/5_route.odb \
+		$(call stamp,bank_eco,$(BANK_COMMON) $(BANK_FLOW)/load.tcl $(BANK_FLOW)/eco.tcl $(BANK_FLOW)/port_clock.tcl)
+	BANK_DB=$< BANK_TREE=1 $(BANK_TIME) $(BANK_OPENROAD) $(BANK_FLOW)/eco.tcl > $(BANK_BUILD)/5_2_eco.log 2>&1 \
+		|| (tail -20 $(BANK_BUILD)/5_2_eco.log; exit 1)
+
 $(BANK_BUILD)/6_final.odb $(BANK_BUILD)/6_final.def $(BANK_BUILD)/6_final.v &: \
-		$(BANK_BUILD)/5_route.odb $(call stamp,bank_final,$(BANK_FLOW)/final.tcl)
+		$(BANK_BUILD)/5_2_eco.odb $(call stamp,bank_final,$(BANK_FLOW)/final.tcl)
 	$(BANK_TIME) $(BANK_OPENROAD) $(BANK_FLOW)/final.tcl > $(BANK_BUILD)/6_final.log 2>&1 \
 		|| (tail -20 $(BANK_BUILD)/6_final.log; exit 1)
 

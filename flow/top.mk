@@ -2,7 +2,7 @@
 
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TOP_BUILD ?= $(TOP_ROOT)/build/top
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

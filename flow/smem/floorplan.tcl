@@ -54,9 +54,11 @@ set row_height [$site getHeight]
 # (met2 89%, 148,000 overflows). At 600 um, with the logic spread over its
 # regions, it still overflowed by 50,800, between y = 1,000 and 1,700 um where
 # the port buses meet the south controllers' pin groups, about 17% more
-# vertical demand than the column held. It is 760 um now.
+# vertical demand than the column held. At 760 um, with the vertical layers'
+# tracks all given to the global router, 8,080 overflows were left there, so
+# the column is 1,000 um now.
 # The south margin is the pin zone, kept free of rows and power straps.
-set column_width [snap_up [um 760.0] [um 0.92]]
+set column_width [snap_up [um 1000.0] [um 0.92]]
 set channel_target [expr {10 * $row_height}]
 set margin_x [um 5.52]
 set margin_north [expr {2 * $row_height}]

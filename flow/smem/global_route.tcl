@@ -25,7 +25,7 @@ set_global_routing_layer_adjustment met4 0.0
 set_global_routing_layer_adjustment met5 0.0
 
 # Global route
-global_route -congestion_iterations 50 -allow_congestion \
+global_route -congestion_iterations 10 -allow_congestion \
     -congestion_report_file $reports/5_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_slack "global route"

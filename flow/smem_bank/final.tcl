@@ -1,6 +1,6 @@
 # smem_bank fill, supplies, and the final database, DEF and netlist
 
-read_db build/bank/5_route.odb
+read_db build/bank/5_2_eco.odb
 
 # Plain fill only: decap cells added after routing can break spacing to wires
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -1,0 +1,88 @@
+# smem_bank ECO on the routed database: slew and port-register clock arrival
+
+source flow/smem_bank/load.tcl
+set_thread_count 8
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Parasitics from the kit's slow extraction rules
+# The wires that detour round the north macro are much longer than the
+# estimates of placement and repair took them for. In the first clean route a
+# net from the gap to the logic ran 0.48 ns over the slew limit at ss.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+proc report_eco {label} {
+  set slew [sta::max_slew_violation_count]
+  report_slack $label
+  puts "$label: $slew pins over their slew limit"
+}
+report_eco "routed"
+
+# Cells as routed
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Repair
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+
+# Port registers' clock arrival, from the extracted wires; new clock buffers
+# count with their own delay only, as their short nets have no wire yet.
+# The sign-off run's extraction put one capture register 0.52 ns after the
+# mean where this one put it 0.30 ns after, so the window is 0.15 ns here.
+set port_clock_parasitics {}
+set port_clock_window 0.15
+source flow/smem_bank/port_clock.tcl
+detailed_placement
+
+# Wires
+# The router's first passes find wires that they can't read in the routed
+# database (DRT-1010, non-orthogonal wires at pins of nets that the ECO never
+# touched), so every signal net is routed again along its global route. The
+# nets whose cells are new, resized or moved are counted.
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] ||
+      [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    incr touched
+  }
+}
+puts "eco: $touched cells new, resized or moved, [llength $port_clock_changed] clock drivers changed"
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file build/bank/5_2_congestion.rpt
+global_connect
+
+# Detailed route and antennas
+detailed_route -output_drc build/bank/5_2_drc.rpt -droute_end_iter 10 -verbose 1
+
+set rounds 0
+while {[check_antennas -report_file build/bank/5_2_antennas.rpt] && $rounds < 1} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+  global_connect
+  detailed_route -output_drc build/bank/5_2_drc.rpt -droute_end_iter 10 -verbose 1
+  incr rounds
+}
+
+# Router's markers
+set markers 0
+set report [open build/bank/5_2_drc.rpt]
+while {[gets $report line] >= 0} {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr markers
+  }
+}
+close $report
+puts "eco: $markers markers left by the router"
+
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+report_eco "after the ECO"
+
+write_db build/bank/5_2_eco.odb
