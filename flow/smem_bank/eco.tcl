@@ -9,9 +9,15 @@ set block [ord::get_db_block]
 # Parasitics from the kit's slow extraction rules
 # The wires that detour round the north macro are much longer than the
 # estimates of placement and repair took them for. In the first clean route a
-# net from the gap to the logic ran 0.48 ns over the slew limit at ss.
+# net from the gap to the logic ran 0.48 ns over the slew limit at ss. The
+# extraction reaches the timer's corners only through a SPEF file; without
+# it the timer saw no wire at all and found no slew violation.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+write_spef build/bank/5_2_eco_max.spef
+foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+  read_spef -corner $corner build/bank/5_2_eco_max.spef
+}
 proc report_eco {label} {
   set slew [sta::max_slew_violation_count]
   report_slack $label
@@ -30,11 +36,8 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 
 # Port registers' clock arrival, from the extracted wires; new clock buffers
-# count with their own delay only, as their short nets have no wire yet.
-# The sign-off run's extraction put one capture register 0.52 ns after the
-# mean where this one put it 0.30 ns after, so the window is 0.15 ns here.
+# count with their own delay only, as their short nets have no wire yet
 set port_clock_parasitics {}
-set port_clock_window 0.15
 source flow/smem_bank/port_clock.tcl
 detailed_placement
 
@@ -64,7 +67,7 @@ global_connect
 detailed_route -output_drc build/bank/5_2_drc.rpt -droute_end_iter 10 -verbose 1
 
 set rounds 0
-while {[check_antennas -report_file build/bank/5_2_antennas.rpt] && $rounds < 1} {
+while {[check_antennas -report_file build/bank/5_2_antennas.rpt] && $rounds < 2} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
   global_connect
   detailed_route -output_drc build/bank/5_2_drc.rpt -droute_end_iter 10 -verbose 1
@@ -82,7 +85,11 @@ while {[gets $report line] >= 0} {
 close $report
 puts "eco: $markers markers left by the router"
 
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-report_eco "after the ECO"
-
+# The database goes out ahead of extraction, which drops the router's patches
 write_db build/bank/5_2_eco.odb
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+write_spef build/bank/5_2_eco_max.spef
+foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+  read_spef -corner $corner build/bank/5_2_eco_max.spef
+}
+report_eco "after the ECO"
