@@ -554,7 +554,7 @@ edge holds the two macros.
 
 Both macros stand at the south end, 20 um from the west edge: ``u_sram0``
 mirrored (MX) on a 40 um channel along the south edge, and ``u_sram1``
-unturned (R0) about 94 um above it. In these orientations the met4 pins
+unturned (R0) about 101 um above it. In these orientations the met4 pins
 (``din0``, ``dout0``, ``wmask0``, ``dout1``, ``clk1`` and four address bits)
 lie on the faces that run east to west and leave the macro in met4's own
 direction, and the met3 pins (the other address bits, ``clk0`` and the
@@ -564,11 +564,12 @@ address and control drivers and the ``dout0`` capture flops. ``u_sram1``'s
 ``dout1`` face looks at the logic, which fills the north end beside the pin
 span, and ``u_sram0``'s looks at the south channel. Each ``dout1`` capture flop
 stands in front of its pin for the macro's 27.6 fF output limit. The strip of
-about 128 um east of the macros carries the gap's nets to the logic. Each
-macro's side pins sit on met3 tracks, and its bottom edge lies about 5.6 um
-above a line of the global router's 6.9 um grid, so that the pins of both
-faces fall in grid cells that the macro hardly covers. Both limits at the
-macro pins come from the typical-only macro views and are estimates.
+about 128 um east of the macros carries the gap's nets to the logic and is
+kept free of logic, and those nets get a buffer every 400 um. Each macro's
+side pins sit on met3 tracks, and its top edge lies 0.56 to 0.70 um above a
+line of the global router's 6.9 um grid, so that the top-face pins fall in a
+grid cell that keeps its vertical capacity. Both limits at the macro pins come
+from the typical-only macro views and are estimates.
 
 The first layout had the macros turned R90 along the west edge, so that
 ``din0``, ``dout0`` and ``wmask0`` faced east. Its met4 pins then faced east
@@ -632,8 +633,8 @@ straps on the top's tracks. The result is exactly 1:2, with utilisation 54% at
 the floorplan and 58% after placement (``runs/r02_bank_place.rst``). The
 macros with their west channel take 20 + 683.1 = 703 um of the width, leaving
 about 128 um beside them, and the two macros with the south channel and the
-gap take 42 + 416.54 + 94 + 416.54 = 969 um of the height, leaving about
-700 um at the north end for logic.
+gap take 41 + 416.54 + 101 + 416.54 = 975 um of the height, leaving about
+694 um at the north end for logic.
 
 The controller has 567 signal pins (409 inputs, 158 outputs). On met3
 (0.68 um pitch), one pin on every second track takes 771 um, and the gaps

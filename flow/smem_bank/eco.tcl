@@ -35,6 +35,54 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 
+# Nets round the north macro
+# A net between the gap and the logic routes round u_sram1 through the strip
+# east of it, about twice as far as placement and repair estimate, and after
+# repair its far end still stood up to 0.41 ns over the slew limit with a
+# buf_12 driving it. Such a net, clock nets too, gets a buffer in the strip,
+# level with the middle of its run.
+set strip_macro [[$block findInst u_sram1/u_macro] getBBox]
+set strip_x [expr {([$strip_macro xMax] + [[$block getCoreArea] xMax]) / 2}]
+set split 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set worst 0.0
+  set north 0
+  set south 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    set box [[$iterm getInst] getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$y > [$strip_macro yMax]} {
+      incr north
+    } elseif {$y < [$strip_macro yMin]} {
+      incr south
+    }
+  }
+  set box [[$driver getInst] getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set from_south [expr {$y < [$strip_macro yMin] && $north > 0}]
+  set from_north [expr {$y > [$strip_macro yMax] && $south > 0}]
+  if {$worst > 0.7 && ($from_south || $from_north)} {
+    set cell [expr {[$net getSigType] eq "CLOCK" ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__buf_8"}]
+    insert_buffer -buffer_cell $cell -net [$net getName] \
+      -location [list [expr {$strip_x / double($dbu)}] [expr {([$strip_macro yMin] + [$strip_macro yMax]) / 2.0 / $dbu}]] \
+      -buffer_name strip_buffer -net_name strip_net
+    incr split
+  }
+}
+puts "eco: $split nets round the north macro buffered in the strip"
+
 # Port registers' clock arrival, from the extracted wires; new clock buffers
 # count with their own delay only, as their short nets have no wire yet
 set port_clock_parasitics {}
