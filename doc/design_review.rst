@@ -246,7 +246,9 @@ Found in integration
        east to west, met3 pins on the others, the two port-0 faces across a
        gap that holds their drivers and capture flops, and ``u_sram0``'s
        ``dout1`` face on a 40 um channel at the south edge. This supersedes
-       the R90 placement of R8; R8's channels and capture flops stay. With
+       the R90 placement of R8. R8's capture flops stay, and so do its
+       channels, except on the west faces (20 um), which carry only the ten
+       met3 pins of each macro. With
        one macro at each end instead, global routing overflowed by 7,165 in
        the strip beside the north macro.
      - ``check-floorplan`` orientation and channel checks, and the routing

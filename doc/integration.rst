@@ -101,7 +101,7 @@ until the next one.
 Pin placement
 -------------
 
-Every pin is on the south edge, on met2 and met4, within the 761.16 um center
+Every pin is on the south edge, on met2 and met4, within the 1,000.36 um center
 column at the middle of that edge. The requester ports, the register port,
 clocks, resets and scan ports all share it. The pin order is delivered with
 the LEF and should be matched by the SoC's routing channel to the

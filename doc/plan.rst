@@ -583,7 +583,7 @@ north-west) and R180 (``u_bank3``, north-east). Every pin group then faces the
 center column at the end nearest the die center, and one set of port budgets
 holds in all four contexts.
 
-The center column is 761.16 um wide (760 um rounded up to whole met4
+The center column is 1,000.36 um wide (1,000 um rounded up to whole met4
 tracks). Its 725 south-edge pins on met2 and met4 would fit in 400 um, but
 the column must also carry about 1,800 vertical nets where the port buses
 meet the south controllers' pin groups (see Center column below). Two
@@ -675,9 +675,10 @@ the south, which gives a die of 2091.16 x 3413.60 um, 7.14 mm2
 (``runs/r03_top_place.rst``). The first global route overflowed at that width
 (met2 89% used), and at 600 um it still overflowed by about 50,800 between
 y = 1,000 and 1,700 um, where the port buses meet the south controllers' pin
-groups (``runs/r07_top_column.rst``). The column is therefore 761.16 um wide
-and the die 2451.80 x 3413.60 um (8.37 mm2). The pin count no longer sets the
-column width.
+groups (``runs/r07_top_column.rst``). At 760 um it overflowed by 8,080 with the
+vertical layers' tracks all given to the global router. The column is
+therefore 1,000.36 um wide and the die 2691.00 x 3413.60 um (9.19 mm2). The
+pin count no longer sets the column width.
 
 Queue depth and cell counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

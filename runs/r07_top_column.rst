@@ -40,8 +40,19 @@ At 600 um the spread placement still overflowed by 50,805 at global route::
     Total          1424981        621511           43.62%            14 / 23 / 50805
 
 The overflow lay between y = 1,000 and 1,700 um, where the four port buses (about 600 nets) run
-north past the south controllers' pin groups (about 1,100 more nets). About 17% more vertical
-tracks were wanted than the column held, so it is 760 um now and the die 2451.8 x 3413.6 um.
+north past the south controllers' pin groups (about 1,100 more nets). At 760 um it still
+overflowed by 35,286 with the stock share of met2 held back (0.2), and by 8,080 with the vertical
+layers' tracks all given to the global router (met2 0.05, met4 0). At 1,000 um, after 30 rounds,
+68 overflows were left in one spot near the die center::
+
+    met2            884576        339142           38.34%             0 /  2 / 71
+    met4            475165         96437           20.30%             0 /  1 / 66
+    Total          2868577        668291           23.30%             1 /  5 / 68
+
+The die is 2691.0 x 3413.6 um now. The incremental router that repair and antenna repair use
+refuses a design with overflow left (``GRT-0232``, after ten minutes of repair), so the repaired
+design is routed again whole, and the clock trees carry no non-default rule, which the global
+router otherwise drops net by net in repeated rounds.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +81,12 @@ tracks were wanted than the column held, so it is 760 um now and the die 2451.8 
      - 760 um
      - 15%, 0.3, released before legalising
      - -6.92 / +0.087 ns
-     - see below
+     - 35,286; 8,080 with the vertical layers opened
+   * - r07d
+     - 1,000 um
+     - 15%, 0.3, released before legalising
+     - -6.34 / +0.252 ns
+     - 68, 60 after repair
 
 All figures rest on the controller's timing views from its clock-tree database and on the
 macros' typical-only views, so they are estimates.

@@ -5,6 +5,7 @@ set_thread_count 8
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Parasitics from the kit's slow extraction rules
 # The wires that detour round the north macro are much longer than the
@@ -39,13 +40,15 @@ repair_design -slew_margin 10 -cap_margin 10
 # A net between the gap and the logic routes round u_sram1 through the strip
 # east of it, about twice as far as placement and repair estimate, and after
 # repair its far end still stood up to 0.41 ns over the slew limit with a
-# buf_12 driving it. Such a net, clock nets too, gets a buffer in the strip,
-# level with the middle of its run.
+# buf_12 driving it. Such a net gets a buffer in the strip, level with the
+# middle of its run. A clock net buffered so in the first version delayed its
+# capture registers and broke hold by 0.81 ns at ss, so clock nets are left
+# to the tree.
 set strip_macro [[$block findInst u_sram1/u_macro] getBBox]
 set strip_x [expr {([$strip_macro xMax] + [[$block getCoreArea] xMax]) / 2}]
 set split 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
     continue
   }
   set driver [$net getFirstOutput]
@@ -73,9 +76,8 @@ foreach net [$block getNets] {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set from_south [expr {$y < [$strip_macro yMin] && $north > 0}]
   set from_north [expr {$y > [$strip_macro yMax] && $south > 0}]
-  if {$worst > 0.7 && ($from_south || $from_north)} {
-    set cell [expr {[$net getSigType] eq "CLOCK" ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__buf_8"}]
-    insert_buffer -buffer_cell $cell -net [$net getName] \
+  if {$worst > 0.6 && ($from_south || $from_north)} {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net [$net getName] \
       -location [list [expr {$strip_x / double($dbu)}] [expr {([$strip_macro yMin] + [$strip_macro yMax]) / 2.0 / $dbu}]] \
       -buffer_name strip_buffer -net_name strip_net
     incr split
@@ -87,6 +89,10 @@ puts "eco: $split nets round the north macro buffered in the strip"
 # count with their own delay only, as their short nets have no wire yet
 set port_clock_parasitics {}
 source flow/smem_bank/port_clock.tcl
+detailed_placement
+
+# Hold, with the new clock buffers in place
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 2
 detailed_placement
 
 # Wires

@@ -137,13 +137,18 @@ def face_gap(block, macro, others, face):
     return gap
 
 
+# The west faces carry only the ten met3 side pins of each macro, so their
+# channel is narrower, to widen the strip east of the macros
+CHANNEL_MIN = {"west": 15.0, "east": 25.0, "south": 25.0, "north": 25.0}
+
+
 def check_channels(table, block, macros):
     for macro in macros:
         others = [other for other in macros if other is not macro]
         for face in ("west", "east", "south", "north"):
             gap = face_gap(block, macro, others, face)
-            table.add(f"{macro.getName()} {face} channel", f"{um(gap, block):.2f} um", ">= 25 um",
-                      um(gap, block) >= 25.0)
+            table.add(f"{macro.getName()} {face} channel", f"{um(gap, block):.2f} um",
+                      f">= {CHANNEL_MIN[face]:.0f} um", um(gap, block) >= CHANNEL_MIN[face])
 
     # Rows must stop short of every macro, or cells land under it
     worst = None
