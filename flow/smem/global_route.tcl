@@ -30,27 +30,14 @@ global_route -congestion_iterations 30 -allow_congestion \
 estimate_parasitics -global_routing
 report_slack "global route"
 
-# Repair at global route
-# The incremental router refuses a design with any overflow left (GRT-0232,
-# after ten minutes of repair), so the repaired design is routed again whole.
-repair_design -slew_margin 30 -cap_margin 20
-repair_timing -setup -setup_margin 0.1 -max_passes 10
-repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
-legalize
-global_route -congestion_iterations 30 -allow_congestion \
-    -congestion_report_file $reports/5_congestion_repair.rpt -verbose
-estimate_parasitics -global_routing
-report_slack "global route after repair"
+# No repair here
+# The incremental router that repair and antenna repair use refuses a design
+# with overflow left (GRT-0232). Repairing and routing the whole design again
+# took 25 minutes and left setup at -1.15 ns, and antenna repair then put
+# 8,373 diodes in and was still rerouting after 45 minutes. Antennas are
+# repaired after detailed routing, and timing stands as the clock tree stage
+# repaired it.
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_global_electrical.rpt
-
-# Antennas
-# The bank abstract gives every input pin a gate area, so nets into the
-# controllers are judged too. The repair reroutes incrementally, so with
-# overflow left it stops (GRT-0232); the antennas are then repaired after
-# detailed routing alone.
-if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30} message]} {
-    puts "antennas: no repair at global route: $message"
-}
 check_placement -verbose
 save_stage 5_1_grt
 

@@ -9,14 +9,13 @@ set reports $::env(TOP_BUILD)/reports
 
 # Detailed route
 # Twenty passes bound the run; markers left after them stand in the report.
-detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
-    -output_drc $reports/5_route_drc.rpt -droute_end_iter 20 -verbose 1
+set_routing_layers -signal met1-met5 -clock met3-met5
+detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 20 -verbose 1
 
 # Antennas left after detailed routing get diodes and one more detailed route.
 if {[check_antennas -report_file $reports/5_route_antenna.rpt] > 0} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
-        -output_drc $reports/5_route_drc_2.rpt -droute_end_iter 20 -verbose 1
+    detailed_route -output_drc $reports/5_route_drc_2.rpt -droute_end_iter 20 -verbose 1
     check_antennas -report_file $reports/5_route_antenna_2.rpt
 }
 
