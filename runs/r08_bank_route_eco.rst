@@ -49,4 +49,55 @@ reached the timer's corners only through a SPEF file, so the first version saw n
 slew violation. It also wrote the database after its last extraction, which drops the router's
 patches, and the sign-off run counted 373 met3 minimum-area markers.
 
+Third version and its sign-off run
+----------------------------------
+
+The third version buffers signal nets only (a clock net buffered in the strip delayed its capture
+registers and broke hold by 0.81 ns at ss) and repairs hold once more before routing. The ECO log
+reads::
+
+    eco: 29 nets round the north macro buffered in the strip
+    eco: 0 markers left by the router
+    after the ECO: ss_100C_1v60 setup WNS 0.146 ns, TNS 0.000 ns, hold WNS 0.535 ns
+    after the ECO: ff_n40C_1v95 setup WNS 3.167 ns, TNS 0.000 ns, hold WNS 0.107 ns
+
+The sign-off run (``signoff run signoff/smem_bank.toml --record``) ended::
+
+    SIGNOFF FAIL smem_bank (not signed off): 26 passed; failed: clocks, electrical
+
+``clocks`` failed only because its pending row no longer had anything to excuse (port skew now
+passes), and the row is gone. ``electrical`` still finds 23 pins over the slew limit at ss, worst
+1.21 ns at ``u_sram1/strip_buffer7625/A``, and one at tt (0.762 ns). The strip buffer splits each
+net, but the stretch from a driver at the west end of the gap to the strip is itself up to 700 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run (r08a)
+     - after the ECO (r08)
+   * - setup slack, ss
+     - +1.047 ns
+     - +1.187 ns
+   * - hold slack, ff
+     - +0.103 ns
+     - +0.109 ns
+   * - router markers, DRC
+     - 0, clean
+     - 0, clean
+   * - port skew
+     - 0.524 ns (one register)
+     - within 0.5 ns
+   * - pins over the slew limit at ss
+     - 46 (worst 1.227 ns)
+     - 23 (worst 1.21 ns)
+   * - power (workload run)
+     - 30.4 mW
+     - 30.5 mW
+
+The databases signed off here went through the clock-tree stage with the first version of the
+port-register balancing (aimed at the latest port register). The committed clock-tree stage aims
+at the mean arrival of all registers, so a clean rebuild differs from this layout before the ECO
+stage; that rebuild was not run in this pass.
+
 All timing figures that involve the macros rest on their typical-only views and are estimates.

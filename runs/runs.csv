@@ -4,3 +4,6 @@ r02,smem_bank,detailed placement,+2.367,0,+0.055,not run,not run,799374,r02_bank
 r03,smem,detailed placement,+1.42,0,+0.23,not run,not run,5828794,r03_top_place.rst
 r04,smem_bank,GDS and sign-off,+0.983,0,+0.114,0 (global route),202 router markers; 113 KLayout DRC,1410528 (die),r04_bank_route.rst
 r05,smem,global route (congested); final without detailed route,-0.111 (placed),-0.11 (placed),-0.82 ff before hold repair,congested,not run,7138384 (die),r05_top_first_pass.rst
+r06,smem_bank,global route (macros R0 and MX),+2.542 (placed),0,,7165 (one macro at each end); 111 to 155 (both at the south end),not run,1410528 (die),r06_bank_macros.rst
+r07,smem,global route (1000 um column),-0.185 (global route),-0.47,-0.281 ff (global route),68,detailed route not finished,9185998 (die),r07_top_column.rst
+r08,smem_bank,GDS and sign-off after the ECO stage,+1.187,0,+0.109,0,0 router markers; DRC clean,1410528 (die),r08_bank_route_eco.rst
