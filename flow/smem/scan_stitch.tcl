@@ -106,6 +106,16 @@ proc order_chains {flops chains} {
                 lappend chain_flops [dict get $::second_stage [$inst getName]]
             }
         }
+        # Nor does a chain start on a first stage, where scan_in would reach
+        # it straight from the port: the first plain flop leads instead
+        if {[dict exists $::second_stage [[lindex $chain_flops 0] getName]]} {
+            foreach inst $chain_flops {
+                if {![dict exists $::second_stage [$inst getName]] && [$inst getName] ni $::followers} {
+                    set chain_flops [linsert [lsearch -all -inline -not -exact $chain_flops $inst] 0 $inst]
+                    break
+                }
+            }
+        }
         lappend order $chain_flops
     }
     return $order
