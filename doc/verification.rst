@@ -34,6 +34,44 @@ Results at the last sign-off runs: lines 100% and branches 98% at the controller
 30 and 18 of 20 (controller) and 30 of 30 and 20 of 20 (top), all 24 gate-level runs of the
 controller pass on its synthesised and final netlists.
 
+Own checks, last run
+--------------------
+
+``make -k check-floorplan check-floorplan-top scan-sim scan-sim-top xcheck targets flat-timing``
+ran on the routed controller (r08) and the placed top of r07, whose detailed route had not
+finished. Each check has a fault target (``make own-faults``) that feeds it a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Check
+     - Result
+     - Note
+   * - ``check-floorplan`` (controller)
+     - pass
+     - 36 rows: utilisation, outline, macro orientations and channels, pins, layers, chains
+   * - ``check-floorplan-top``
+     - fail
+     - chain 19 began on ``u_reset/u_reg_sync/meta``; the scan stitch now puts a plain flop at the
+       head of such a chain, which the next top placement takes
+   * - ``scan-sim``, ``scan-sim-top``
+     - pass
+     - every chain of both netlists shifted with 0s and 1s held in the reset stages
+   * - ``xcheck``
+     - pass
+     - no control output unknown after reset (four-state Icarus run)
+   * - ``targets``
+     - pass
+     - 18 rows, the top's from its placed database, so its clock figures are early
+   * - ``flat-timing``
+     - fail
+     - on the controller's final netlist and the top's placed one, placement-estimated wires and
+       ideal clocks: func and bist pass in every context; shift fails hold by 0.278 ns at ss and
+       0.088 ns at ff, and the controllers' shift budgets (40% of 40 ns) by about 3 ns at
+       ``rst_n`` in and 1.8 ns at ``scan_out`` out. Flat timing on routed parasitics waits for the
+       top's detailed route.
+
 Known limits
 ------------
 
