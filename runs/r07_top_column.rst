@@ -88,5 +88,17 @@ router otherwise drops net by net in repeated rounds.
      - -6.34 / +0.252 ns
      - 68, 60 after repair
 
+Repair and detailed route
+-------------------------
+
+Repairing at global route and routing the whole design again took 25 minutes and left setup at
+-1.15 ns at ss, and antenna repair then inserted 8,373 diodes and was still rerouting after 45
+minutes, so it was stopped. Global routing now ends without repair, at setup -0.185 ns (ss) and
+hold -0.281 ns (ff), and antennas are left to the round after detailed routing. The detailed route
+of that database ended its first pass with 64,262 markers and its second with 53,642; it was
+stopped there, at about 20 minutes a pass, and the top has no detailed route yet. The congested
+spot near the die center and the top's long buses are the next work, along with an ECO stage like
+the controller's for the top's timing.
+
 All figures rest on the controller's timing views from its clock-tree database and on the
 macros' typical-only views, so they are estimates.
