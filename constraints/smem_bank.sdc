@@ -68,13 +68,16 @@ set_max_transition 0.75 [current_design]
 # output leaves a register, so the bank's part of a port path is a buffer, a
 # short wire and a setup time, well inside 13.333 - 8.0 - 0.4 = 4.9 ns. The top
 # keeps 8.0 ns (60% of the period) for its own register and up to 1 mm of
-# repeated wire to the die center. In shift every port gets 40% of the period.
+# repeated wire to the die center. In shift the top's part is longer: flat
+# timing with the placed top put rst_n (through the test_mode bypass) at
+# 19.2 ns and the top's capture of scan_out at 21.8 ns, against 16 ns each at
+# 40% of the period, so inputs get 65% and outputs 50%.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 if {$mode eq "shift"} {
-  set input_budget [expr {0.4 * $period}]
-  set output_budget [expr {0.4 * $period}]
+  set input_budget [expr {0.65 * $period}]
+  set output_budget [expr {0.5 * $period}]
 } else {
   set input_budget 8.0
   set output_budget 8.0

@@ -45,8 +45,8 @@ load_ff = 10
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
+input_pct = [0.0, 65.0]
+output_pct = [0.0, 50.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
 
