@@ -95,9 +95,15 @@ net, but the stretch from a driver at the west end of the gap to the strip is it
      - 30.4 mW
      - 30.5 mW
 
+The committed ECO stage now repairs slew after placing the strip buffers, with a buffer every
+400 um, so that the stretch from the driver to the strip is repaired as well. That version was
+started on the same routed database at the end of this pass (849 cells new, resized or moved, 33
+nets buffered in the strip); its result is not part of this record.
+
 The databases signed off here went through the clock-tree stage with the first version of the
-port-register balancing (aimed at the latest port register). The committed clock-tree stage aims
-at the mean arrival of all registers, so a clean rebuild differs from this layout before the ECO
-stage; that rebuild was not run in this pass.
+port-register balancing (aimed at the latest port register) and with shift budgets of 40%. The
+committed clock-tree stage aims at the mean arrival of all registers and the committed SDC gives
+shift inputs 65% and outputs 50%, so a clean rebuild differs from this layout; that rebuild was
+not run in this pass.
 
 All timing figures that involve the macros rest on their typical-only views and are estimates.
