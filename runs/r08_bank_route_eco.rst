@@ -95,13 +95,13 @@ net, but the stretch from a driver at the west end of the gap to the strip is it
      - 30.4 mW
      - 30.5 mW
 
-The committed ECO stage now repairs slew after placing the strip buffers, with a buffer every
-400 um, so that the stretch from the driver to the strip is repaired as well. That version was
+A version of the ECO stage that repairs slew after placing the strip buffers, with a buffer every
+400 um, so that the stretch from the driver to the strip is repaired as well, was
 started on the same routed database at the end of this pass (849 cells new, resized or moved, 33
 nets buffered in the strip). It then stayed in the incremental global route for over 30 minutes,
 where the earlier versions (13 to 43 cells changed) took a few, and it was stopped; it has no
-result. With that many changed cells a whole global route may serve better than the incremental
-one.
+result, and the committed stage is the version that produced this record. With that many changed
+cells a whole global route may serve better than the incremental one.
 
 The databases signed off here went through the clock-tree stage with the first version of the
 port-register balancing (aimed at the latest port register) and with shift budgets of 40%. The

@@ -32,8 +32,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Edits, with the global route kept up to date
+# Repair
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 
 # Nets round the north macro
 # A net between the gap and the logic routes round u_sram1 through the strip
@@ -83,12 +84,6 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $split nets round the north macro buffered in the strip"
-
-# Repair
-# After the strip buffers, so that their new stretches are repaired too: with
-# repair first, the stretch from a driver at the west end of the gap to the
-# strip (up to 700 um) was left 0.46 ns over the slew limit.
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 400
 
 # Port registers' clock arrival, from the extracted wires; new clock buffers
 # count with their own delay only, as their short nets have no wire yet
