@@ -105,10 +105,13 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(call stamp,top_cts,$(TOP_SETU
 
 # Global routing ends in its own database, so that congestion and timing can be
 # judged before detailed routing.
+# Antenna repair and timing repair run in sessions of their own.
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb \
-	    $(call stamp,top_grt,$(TOP_SETUP) flow/smem/global_route.tcl)
+	    $(call stamp,top_grt,$(TOP_SETUP) flow/smem/global_route.tcl flow/smem/global_route_repair.tcl)
 	$(TOP_RUN) $(TOP_ROOT)/flow/smem/global_route.tcl > $(TOP_BUILD)/logs/5_1_grt.log 2>&1; \
 	    status=$$?; tail -n 25 $(TOP_BUILD)/logs/5_1_grt.log; exit $$status
+	$(TOP_RUN) $(TOP_ROOT)/flow/smem/global_route_repair.tcl > $(TOP_BUILD)/logs/5_1_grt_repair.log 2>&1; \
+	    status=$$?; tail -n 25 $(TOP_BUILD)/logs/5_1_grt_repair.log; exit $$status
 
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_grt.odb $(call stamp,top_route,$(TOP_SETUP) flow/smem/route.tcl)
 	$(TOP_RUN) $(TOP_ROOT)/flow/smem/route.tcl > $(TOP_BUILD)/logs/5_route.log 2>&1; \

@@ -7,8 +7,8 @@ link_design smem
 read_sdc $::env(TOP_ROOT)/constraints/smem.sdc
 
 # Scan flops
-# Every flop is swapped for its scan twin before the regions are sized. The
-# chains are stitched by location after global placement.
+# Every flop is swapped for its scan twin here. The chains are stitched by
+# location after global placement.
 source $::env(TOP_ROOT)/flow/smem_bank/scan_replace.tcl
 
 # The scan enables stay open until the chains are stitched. With 3,100 loads on
@@ -196,80 +196,16 @@ foreach {lower upper} {u_bank0 u_bank2 u_bank1 u_bank3} {
     $blockage setSoft
 }
 
-# Placement regions
-# Port units and the register unit sit at the south end of the column, the
-# scheduler, crossbar, BIST engine and fail capture around the die center. Each
-# region is sized from its members' cell area at 15% density. The center
-# region holds the crossbar's wide multiplexers and meets about 1,800 nets from
-# the controllers' pins and the port units: at 25% (756 um tall) the global
-# route overflowed by about 90,000, almost all of it in and below that region,
-# and half of it over the controllers, where the top has no track. At 15% it is
-# about 1,260 um tall and spans the pin groups of both controller rows. Scan
-# flops and port and repair buffers bring both regions to about 20 to 25%, so a
-# placement density of 0.3 stays feasible. The placer honours only exclusive
-# regions, so the taps inside a region join it too.
+# Column rows
+# The column's rows run from the west to the east controller's halo, and the
+# port slots below are spread over the same width. The logic has no placement
+# region: placed in exclusive regions (port units and registers at the south
+# end, the scheduler, crossbar, BIST engine and fail capture round the die
+# center, each sized at 15%), it piled up against the regions' facing edges
+# (50 to 73% in 50 um bins), with an empty band of 150 um between them, and
+# the global route's overflow lay in the pile (runs r07 and r09).
 set region_x0 [expr {$west_edge + [um $halo_x]}]
 set region_x1 [expr {$east_edge - [um $halo_x]}]
-set region_width [expr {$region_x1 - $region_x0}]
-
-proc members {patterns} {
-    set found {}
-    foreach inst [$::block getInsts] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$inst getName]]} {
-                lappend found $inst
-                break
-            }
-        }
-    }
-    return $found
-}
-
-proc region_height {insts density} {
-    set area 0
-    foreach inst $insts {
-        set master [$inst getMaster]
-        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-    }
-    set height [expr {round($area / $density / $::region_width)}]
-    return [snap_up [expr {max($height, 20 * $::row_height)}] $::row_height]
-}
-
-proc inside {inst box} {
-    lassign [$inst getLocation] x y
-    return [expr {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]}]
-}
-
-set south_members [members {g_port* u_reg_if/* u_regs/*}]
-set south_height [region_height $south_members 0.15]
-set centre_members [members {u_sched/* u_rsp_xbar/* u_bist_engine/* u_fail_capture/*}]
-set centre_height [region_height $centre_members 0.15]
-set centre_y0 [expr {$die_centre_y - $centre_height / 2}]
-set centre_y0 [expr {$core_y0 + (($centre_y0 - $core_y0) / $row_height) * $row_height}]
-
-foreach {name insts y0 height} [list \
-        south $south_members $core_y0 $south_height \
-        centre $centre_members $centre_y0 $centre_height] {
-    if {![llength $insts]} {
-        puts "region $name: no members"
-        continue
-    }
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType EXCLUSIVE
-    set box [odb::dbBox_create $region $region_x0 $y0 $region_x1 [expr {$y0 + $height}]]
-    set group [odb::dbGroup_create $region $name]
-    foreach inst $insts {
-        $group addInst $inst
-    }
-    set taps 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] eq "CORE_WELLTAP" && [inside $inst $box]} {
-            $group addInst $inst
-            incr taps
-        }
-    }
-    puts "region $name: [llength $insts] cells and $taps taps, [dbu_um $region_width] x [dbu_um $height] um at y [dbu_um $y0]"
-}
 
 # Ports
 # Every port sits on the south edge within the column, in five groups from west

@@ -1,4 +1,4 @@
-# Global routing of the top level smem
+# Global routing of the top level smem, repair on its parasitics, and antenna repair
 
 source $::env(TOP_ROOT)/flow/smem/setup.tcl
 
@@ -12,32 +12,38 @@ set reports $::env(TOP_BUILD)/reports
 file mkdir $reports
 
 # Layers
-# Signals use met1 to met5 and the clock trees met3 to met5. About 1,700 nets
-# run north and south through the column (the port buses and the controllers'
-# request lanes), so the vertical layers keep almost all their tracks for
-# global routing; at 0.2 on met2 the column overflowed by 35,000 even at
-# 760 um. met1, which carries the cell pins, keeps a share back.
+# Signals use met1 to met5 and the clock trees met3 to met5. With the logic
+# placed without regions, the global route with almost every track open
+# (met1 0.3, met2 and met3 0.05, met4 and met5 0) ended without overflow at
+# 27% on met2 and 16% on met4, so the layers hold back the shares that leave
+# the detailed router room: the r07 layout, routed globally on nearly every
+# track, began its detailed route with 64,262 markers.
 set_routing_layers -signal met1-met5 -clock met3-met5
-set_global_routing_layer_adjustment met1 0.3
-set_global_routing_layer_adjustment met2 0.05
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.0
-set_global_routing_layer_adjustment met5 0.0
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.3
+set_global_routing_layer_adjustment met3 0.2
+set_global_routing_layer_adjustment met4 0.1
+set_global_routing_layer_adjustment met5 0.05
 
 # Global route
-global_route -congestion_iterations 30 -allow_congestion \
+# It must end without overflow, since the incremental router that repair and
+# antenna repair use refuses any (GRT-0232).
+global_route -congestion_iterations 30 \
     -congestion_report_file $reports/5_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_slack "global route"
 
-# No repair here
-# The incremental router that repair and antenna repair use refuses a design
-# with overflow left (GRT-0232). Repairing and routing the whole design again
-# took 25 minutes and left setup at -1.15 ns, and antenna repair then put
-# 8,373 diodes in and was still rerouting after 45 minutes. Antennas are
-# repaired after detailed routing, and timing stands as the clock tree stage
-# repaired it.
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_global_electrical.rpt
+# Antennas
+# Diodes go in ahead of repair, which then sees their load. Repaired the
+# other way round (five rounds at a margin of 30%), the global route took
+# 17,976 diodes, still broke the rule on 293 nets, and left 785 pins over the
+# slew limit, up to 2.38 ns on nets with a dozen diodes. The controllers'
+# inputs carry the gate area of the run-time LEF copy, so nets into them are
+# repaired too; antennas that remain are repaired after detailed routing.
+# Repair in the session that placed the diodes stopped with EST-0104, even
+# after a new global route, so it runs in a session of its own
+# (global_route_repair.tcl).
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 10
+global_connect
 check_placement -verbose
-save_stage 5_1_grt
-
+save_stage 5_1_antennas

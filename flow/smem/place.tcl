@@ -10,14 +10,14 @@ set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Global placement
-# Not timing-driven: the placer's own repair buffers join no region, and it put
-# them outside the exclusive regions, up to 1.5 mm from their nets (setup WNS
-# -18 ns at ss against +4.7 ns without). A density of 0.5 took 15% off the
-# global-route overflow against the default, but still packed the crossbar into
-# half of its region (about 90,000 overflows). At 0.3 the cells spread over most
-# of their region. The routability mode is left off: its inflation (+51%) took
-# the regions past 0.3, the placer ended with cells piled on each other, and
-# legalising moved them 125 um on average (HPWL +48%, setup -36.7 ns at ss).
+# Not timing-driven: in the first runs, with placement regions, the placer's
+# own repair buffers joined no region and landed up to 1.5 mm from their nets
+# (setup WNS -18 ns at ss against +4.7 ns without). Those runs also showed
+# that a density of 0.5 packed the crossbar into half of its region, and that
+# the routability mode inflated cells by 51% and left them piled on each
+# other. At 0.3 without regions, the logic fills the south half of the column
+# at 20 to 40% in 50 um bins and the global route ends without overflow
+# (run r09).
 global_placement -density 0.3
 
 # Scan chains
@@ -31,12 +31,6 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
 # Legal placement
-# The regions end with global placement. The legaliser packs the members of an
-# exclusive region in its own way, which moved them 144 um on average (HPWL
-# +49%, setup -54.7 ns at ss before repair); without the regions every cell
-# moved 1.3 um on average.
-report_region_usage
-release_regions
 save_stage 3_1_global
 detailed_placement
 

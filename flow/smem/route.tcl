@@ -11,6 +11,7 @@ set reports $::env(TOP_BUILD)/reports
 # Twenty passes bound the run; markers left after them stand in the report.
 set_routing_layers -signal met1-met5 -clock met3-met5
 detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 20 -verbose 1
+save_stage 5_route_drt
 
 # Antennas left after detailed routing get diodes and one more detailed route.
 if {[check_antennas -report_file $reports/5_route_antenna.rpt] > 0} {

@@ -52,28 +52,6 @@ proc set_estimate_rc {} {
     set_wire_rc -clock -layer met4
 }
 
-# Region fill
-proc report_region_usage {} {
-    set block [ord::get_db_block]
-    foreach region [$block getRegions] {
-        set box [lindex [$region getBoundaries] 0]
-        set group [lindex [$region getGroups] 0]
-        set area 0.0
-        set outside 0
-        foreach inst [$group getInsts] {
-            set master [$inst getMaster]
-            set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-            lassign [$inst getLocation] x y
-            if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} {
-                incr outside
-            }
-        }
-        set capacity [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
-        puts [format "region %s: %d cells, %.1f%% of its area, %d outside it" [$region getName] \
-            [llength [$group getInsts]] [expr {100.0 * $area / $capacity}] $outside]
-    }
-}
-
 # Legal placement
 # A cell that the legaliser can't place within its default reach is reported
 # with its place, and the legaliser runs again with a reach of 2 by 0.5 mm.
@@ -81,24 +59,5 @@ proc legalize {} {
     if {[catch {detailed_placement} message]} {
         puts "legalize: $message"
         detailed_placement -max_displacement {2000 500}
-    }
-}
-
-# Fences end with global placement
-# After it the fences only hinder legalisation: repairs put buffers beside their
-# nets, and with a region's members held inside it the legaliser failed on
-# scheduler cells (DPL-0017) or moved cells up to 1.5 mm. Every cell keeps its
-# place and the regions are dropped.
-proc release_regions {} {
-    set block [ord::get_db_block]
-    foreach region [$block getRegions] {
-        foreach group [$region getGroups] {
-            foreach inst [$group getInsts] {
-                $group removeInst $inst
-            }
-            odb::dbGroup_destroy $group
-        }
-        puts "released region [$region getName]"
-        odb::dbRegion_destroy $region
     }
 }

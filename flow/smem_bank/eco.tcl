@@ -32,10 +32,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Repair
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-
 # Nets round the north macro
 # A net between the gap and the logic routes round u_sram1 through the strip
 # east of it, about twice as far as placement and repair estimate, and after
@@ -85,8 +81,122 @@ foreach net [$block getNets] {
 }
 puts "eco: $split nets round the north macro buffered in the strip"
 
-# Port registers' clock arrival, from the extracted wires; new clock buffers
-# count with their own delay only, as their short nets have no wire yet
+# Clock nets round the macros
+# Clock nets are left to the tree, but tree nets that route round the macros
+# stood at up to 0.95 ns at ss after the first ECOs. The driver of such a net
+# becomes the strongest cell of its family. Where it already is, the sinks
+# more than 400 um from it get a clkbuf_16 of their own, beside the nearest
+# of them: the tree's first-level net clknet_1_0_0_clk ran from its
+# clkbuf_16 north of u_sram1 to sinks in the gap and below u_sram0, with
+# 0.49 pF of wire, and stood at 0.86 ns at ss. The port-register balancing
+# and hold repair below then see the new delays.
+proc strongest {master} {
+  if {![regexp {^(.*_)(\d+)$} [$master getName] -> family size]} {
+    return $master
+  }
+  set best $master
+  foreach cell [get_lib_cells ${family}*] {
+    set name [get_full_name $cell]
+    set other [string range $name [string length $family] end]
+    if {[string is digit -strict $other] && $other > $size} {
+      set size $other
+      set best [[ord::get_db] findMaster $name]
+    }
+  }
+  return $best
+}
+proc centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set upsized 0
+set split_clock 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  set inst [$driver getInst]
+  if {$worst <= 0.6 || ![regexp {clkbuf|dlclkp} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set master [strongest [$inst getMaster]]
+  if {$master ne [$inst getMaster]} {
+    puts "eco: clock net [$net getName] at [format %.3f $worst] ns, [[$inst getMaster] getName] to [$master getName]"
+    $inst swapMaster $master
+    incr upsized
+    continue
+  }
+  lassign [centre $driver] x0 y0
+  set far {}
+  set nearest {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    lassign [centre $iterm] x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$distance > 400 * $dbu} {
+      lappend far [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $x $y]
+      }
+    }
+  }
+  if {[llength $far]} {
+    lassign $nearest distance x y
+    puts "eco: clock net [$net getName] at [format %.3f $worst] ns, [llength $far] sinks over 400 um from its driver buffered"
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $far \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clkbuf_far -net_name clk_far
+    incr split_clock
+  }
+}
+puts "eco: $upsized clock drivers upsized, $split_clock clock nets split"
+detailed_placement
+
+# Global route afresh
+# The router's first passes find wires that they can't read in the routed
+# database (DRT-1010, non-orthogonal wires at pins of nets that the ECO never
+# touched), so every signal net is routed again. A global route of its own,
+# as in the global-route stage, gives the repairs below the wires round the
+# macros; repair on the routed database alone (an incremental global route
+# started there) left the segments to the new strip buffers unrepaired, and
+# started after the edits it had not ended after 30 minutes.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set_global_routing_layer_adjustment met1 0.40
+set_global_routing_layer_adjustment met2 0.25
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.10
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file build/bank/5_2_congestion.rpt
+estimate_parasitics -global_routing
+report_eco "global route after the strip buffers"
+
+# Repair on the global route
+# The slew margin is 20%, since the global route's estimate read below the
+# extraction on these detours.
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+
+# Port registers' clock arrival
+# The incremental global route keeps the parasitics of the nets that it
+# reroutes; a new estimate inside it stops with EST-0104, so new clock
+# buffers count with their own delay only.
 set port_clock_parasitics {}
 source flow/smem_bank/port_clock.tcl
 detailed_placement
@@ -94,12 +204,11 @@ detailed_placement
 # Hold, with the new clock buffers in place
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 2
 detailed_placement
+global_route -end_incremental -congestion_report_file build/bank/5_2_congestion_repair.rpt
+global_connect
+estimate_parasitics -global_routing
+report_eco "global route after repair"
 
-# Wires
-# The router's first passes find wires that they can't read in the routed
-# database (DRT-1010, non-orthogonal wires at pins of nets that the ECO never
-# touched), so every signal net is routed again along its global route. The
-# nets whose cells are new, resized or moved are counted.
 set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -109,13 +218,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $touched cells new, resized or moved, [llength $port_clock_changed] clock drivers changed"
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental -congestion_report_file build/bank/5_2_congestion.rpt
-global_connect
 
 # Detailed route and antennas
 detailed_route -output_drc build/bank/5_2_drc.rpt -droute_end_iter 10 -verbose 1
