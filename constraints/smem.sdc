@@ -110,18 +110,34 @@ set_output_delay {*}$outside_reg -max [expr {0.4 * $::smem_reg_period}] $reg_cha
 set_output_delay {*}$outside_reg -min 0.0 $reg_chain_out
 
 # Reset pins
-set_input_delay {*}$outside -max [expr {0.4 * $::smem_clk_period}] [get_ports rst_n]
-set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
-set_input_delay {*}$outside_reg -max [expr {0.4 * $::smem_reg_period}] [get_ports rst_reg_n]
-set_input_delay {*}$outside_reg -min 0.0 [get_ports rst_reg_n]
-if {$::smem_mode ne "shift"} {
+if {$::smem_mode eq "shift"} {
+    # In shift, test_mode takes both resets past the synchronisers to the
+    # registers' reset pins, timed like the other test inputs.
+    set_input_delay {*}$outside -max [expr {0.4 * $::smem_clk_period}] [get_ports rst_n]
+    set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+    set_input_delay {*}$outside_reg -max [expr {0.4 * $::smem_reg_period}] [get_ports rst_reg_n]
+    set_input_delay {*}$outside_reg -min 0.0 [get_ports rst_reg_n]
+} else {
     # Outside shift, rst_n only enters the core synchroniser and rst_reg_n only
     # clears the clk_reg synchroniser, both asynchronous to their clock. We bound
-    # the path to one period and drop the hold and removal checks.
+    # the path to one period and drop the hold and removal checks. The pins get
+    # no external budget: the bound's capture side ignores the clock latency
+    # while the input delay counts from the mean clock arrival (about 9 ns at
+    # ss), so the 40% budget of the test inputs left the first routed top at
+    # -1.79 ns with a single buffer between rst_n and the synchroniser.
+    set_input_delay {*}$outside -max 0.0 [get_ports rst_n]
+    set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+    set_input_delay {*}$outside_reg -max 0.0 [get_ports rst_reg_n]
+    set_input_delay {*}$outside_reg -min 0.0 [get_ports rst_reg_n]
     set_max_delay -ignore_clock_latency -from [get_ports rst_n] $::smem_clk_period
-    set_false_path -hold -from [get_ports rst_n]
     set_max_delay -ignore_clock_latency -from [get_ports rst_reg_n] $::smem_reg_period
-    set_false_path -hold -from [get_ports rst_reg_n]
+    # The implementation flow leaves test_mode free, and so times the shift
+    # mode's reset paths in this mode: it sets smem_time_reset_hold and keeps
+    # their hold and removal checks, whose minimum input delay equals shift's.
+    if {![info exists ::smem_time_reset_hold] || !$::smem_time_reset_hold} {
+        set_false_path -hold -from [get_ports rst_n]
+        set_false_path -hold -from [get_ports rst_reg_n]
+    }
 }
 
 # clk and clk_reg crossing

@@ -53,6 +53,11 @@ itself, so the SoC needs no reset synchroniser of its own for them.
 * ``rst_reg_n`` alone leaves the requester ports, the SRAM contents and a
   running BIST untouched, so the SoC may use it to recover the register port
   on its own.
+* In functional use the resets are timed only from the pin to their
+  synchroniser, within one period of its clock, and their release has no
+  hold or removal requirement. In shift mode (``test_mode`` at 1) each reset
+  goes straight to the registers' reset pins and is timed like the scan
+  inputs below, with 40% of the 40 ns shift period.
 
 Port timing
 -----------

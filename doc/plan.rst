@@ -586,13 +586,16 @@ holds in all four contexts.
 The center column is 1,000.36 um wide (1,000 um rounded up to whole met4
 tracks). Its 725 south-edge pins on met2 and met4 would fit in 400 um, but
 the column must also carry about 1,800 vertical nets where the port buses
-meet the south controllers' pin groups (see Center column below). Two
-exclusive placement regions (fences) hold its logic while it is placed. The
-south fence takes the port units, ``smem_reg_if`` and ``smem_regs``, and the
-center fence takes the scheduler, crossbar, BIST engine and fail capture.
-Each fence is sized from its cells at 15% density, and the fences are dropped
-before the cells are legalised. The channel between the two controllers of a
-column is ten rows (27.2 um), and a soft blockage keeps it for buffers.
+meet the south controllers' pin groups (see Center column below). Its logic
+is placed at a density of 0.3 with no placement region: it settles in the
+south half of the column, between the ports and the controllers' pin groups,
+at 20 to 40% in 50 um bins. Exclusive regions were used up to r07 (the port
+units, ``smem_reg_if`` and ``smem_regs`` in the south one; the scheduler,
+crossbar, BIST engine and fail capture in the center one, each sized at 15%);
+the logic piled up against their facing edges at up to 73%, and the global
+route's overflow lay in that pile (``runs/r09_top_routed.rst``). The channel
+between the two controllers of a column is ten rows (27.2 um), and a soft
+blockage keeps it for buffers.
 
 Controllers route signals on met1 to met4 and the top on met1 to met5.
 

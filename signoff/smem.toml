@@ -24,8 +24,10 @@ sdc = ["constraints/smem.sdc"]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/sram_model.sv"]
 
-# The LEF is the flow's run-time copy of the bank abstract with a gate area on
-# every input pin, so that antenna checks see the nets into the controllers.
+# The LEF is the flow's run-time copy of the bank abstract with the antenna
+# values of the cells behind each pin (gate area of the inputs, diffusion area
+# of the drivers and diodes), so that antenna checks see the nets into and out
+# of the controllers. The controller's own wires behind a pin are not stated.
 [[macro]]
 name = "smem_bank"
 lef = "build/top/bank/smem_bank.lef"

@@ -385,6 +385,140 @@ for {set round 1} {$round <= 12} {incr round} {
     estimate_parasitics -placement
     report_balance "balance round $round"
 }
+
+# Port registers
+# Sign-off wants each register on a requester port within 0.5 ns of the mean
+# clock arrival of the clk registers (clock gates left out). In the first
+# routed top, 331 of 932 port registers missed it, the earliest 0.70 ns
+# before the mean. Round by round, a clock gate whose port registers arrive
+# on average more than 0.25 ns after the mean moves to the tree net that is
+# earlier by that much (after the first tree, 320 port registers behind the
+# port units' gates stood 0.75 to 1.0 ns late), and a leaf net whose port
+# registers all arrive more than 0.25 ns before the mean gets a clock buffer
+# in front of its loads.
+proc port_registers {} {
+    set found [dict create]
+    set pending {}
+    foreach bterm [$::block getBTerms] {
+        if {![regexp {^(cpu0|cpu1|dma|net)_} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+        lappend pending [list [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "back"}]]
+    }
+    set seen [dict create]
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net direction
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen "[$net getName] $direction"]} continue
+        dict set seen "[$net getName] $direction" 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getType] ne "CORE"} continue
+            set entering [expr {$direction eq "forward" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+            if {!$entering} continue
+            if {[is_register $inst]} {
+                if {[[$iterm getMTerm] getName] ni {SCD SCE}} {
+                    dict set found [$inst getName] $inst
+                }
+                continue
+            }
+            foreach other [$inst getITerms] {
+                set leaving [expr {$direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]}]
+                if {$leaving && [$other getNet] ne "NULL"} {
+                    lappend pending [list [$other getNet] $direction]
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+set port_insts [port_registers]
+set port_pins [lmap inst $port_insts {get_pins [$inst getName]/CLK}]
+set clk_register_pins {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {![string match *clkp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend clk_register_pins $pin
+    }
+}
+puts "ports: [llength $port_pins] port registers, [llength $clk_register_pins] clk registers"
+set port_names [dict create]
+foreach inst $port_insts {
+    dict set port_names [$inst getName] 1
+}
+
+# Port registers' clock pins below a net
+proc branch_port_pins {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_register $inst]} {
+                if {[[$iterm getMTerm] getName] eq "CLK" && [dict exists $::port_names [$inst getName]]} {
+                    lappend found [sta_pin $iterm]
+                }
+            } elseif {[[$inst getMaster] getName] ne "smem_bank"} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set window 0.25
+for {set round 1} {$round <= 6} {incr round} {
+    set mean [mean_arrival $clk_register_pins ss_100C_1v60]
+    set clk_survey [survey clk]
+    set moved 0
+    foreach entry $gates {
+        lassign $entry pin clock
+        if {$clock ne "clk"} continue
+        set pins [branch_port_pins [[[$pin getInst] findITerm GCLK] getNet]]
+        if {![llength $pins]} continue
+        set excess [expr {[mean_arrival $pins ss_100C_1v60] - $mean}]
+        if {$excess > $window} {
+            set net [best_net $clk_survey $pin [expr {[arrival [sta_pin $pin]] - $excess}]]
+            if {$net ne [$pin getNet]} {
+                hang $pin $net
+                incr moved
+            }
+        }
+    }
+    set leaves [dict create]
+    set early 0
+    set late 0
+    foreach pin $port_pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival < $mean - 0.5} { incr early }
+        if {$arrival > $mean + 0.5} { incr late }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set name [$net getName]
+        if {[dict exists $leaves $name]} {
+            dict set leaves $name [expr {max([dict get $leaves $name], $arrival)}]
+        } else {
+            dict set leaves $name $arrival
+        }
+    }
+    puts [format "ports: round %d, mean of clk registers %.3f ns, %d port registers over 0.5 ns early, %d late" \
+        $round $mean $early $late]
+    set delayed 0
+    dict for {name latest} $leaves {
+        if {$latest < $mean - $window} {
+            set net [$block findNet $name]
+            set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            insert_cell $loads sky130_fd_sc_hd__clkbuf_8 port_delay_${round}_[incr delayed]
+        }
+    }
+    if {!$delayed && !$moved} break
+    puts "ports: round $round, $moved gates moved earlier, $delayed leaf nets delayed"
+    estimate_parasitics -placement
+}
 legalize
 
 # Repair with the trees in place

@@ -1,4 +1,4 @@
-# Global routing of the top level smem, repair on its parasitics, and antenna repair
+# Global routing of the top level smem and its first antenna repair
 
 source $::env(TOP_ROOT)/flow/smem/setup.tcl
 
@@ -34,15 +34,15 @@ estimate_parasitics -global_routing
 report_slack "global route"
 
 # Antennas
-# Diodes go in ahead of repair, which then sees their load. Repaired the
-# other way round (five rounds at a margin of 30%), the global route took
-# 17,976 diodes, still broke the rule on 293 nets, and left 785 pins over the
-# slew limit, up to 2.38 ns on nets with a dozen diodes. The controllers'
-# inputs carry the gate area of the run-time LEF copy, so nets into them are
-# repaired too; antennas that remain are repaired after detailed routing.
-# Repair in the session that placed the diodes stopped with EST-0104, even
-# after a new global route, so it runs in a session of its own
-# (global_route_repair.tcl).
+# Diodes go in here, ahead of timing repair, which then sees their load.
+# Repaired the other way round (five rounds at a margin of 30%), the global
+# route took 17,976 diodes, still broke the rule on 293 nets, and left 785
+# pins over the slew limit, up to 2.38 ns on nets with a dozen diodes. Repair
+# in the session that placed the diodes stopped with EST-0104, even after a
+# new global route, so it runs in a session of its own
+# (global_route_repair.tcl), which routes the design again and repairs the
+# antennas of that route once more. The controllers' pins carry the antenna
+# values of the cells behind them (flow/smem/bank_lef.py).
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 10
 global_connect
 check_placement -verbose

@@ -1,4 +1,4 @@
-# Repair on the global route of the top level smem, after antenna repair
+# Repair on the global route of the top level smem, with the first diodes in place, and antenna repair of its route
 
 source $::env(TOP_ROOT)/flow/smem/setup.tcl
 
@@ -21,7 +21,7 @@ set_global_routing_layer_adjustment met5 0.05
 global_route -congestion_iterations 30 \
     -congestion_report_file $reports/5_congestion_antennas.rpt -verbose
 estimate_parasitics -global_routing
-report_slack "after antenna repair"
+report_slack "with the first diodes"
 
 # Repair on the routed estimate
 global_route -start_incremental
@@ -33,7 +33,18 @@ global_route -end_incremental -congestion_report_file $reports/5_congestion_repa
 global_connect
 estimate_parasitics -global_routing
 report_slack "after repair"
+
+# Antennas of this route
+# The detailed router follows this route, so its antennas are repaired here,
+# where the repair can also lift a wire to the layer above (a jumper). The
+# diodes of the first session are kept. With the first session's repair
+# alone, this route broke the rule on 1,116 nets, and repair after detailed
+# routing, which has only diodes, put 16,056 in and left 270 nets.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 10
+global_connect
 check_antennas -report_file $reports/5_1_antennas.rpt
+estimate_parasitics -global_routing
+report_slack "after antenna repair"
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_global_electrical.rpt
 check_placement -verbose

@@ -14,8 +14,11 @@ detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 20 -verbose
 save_stage 5_route_drt
 
 # Antennas left after detailed routing get diodes and one more detailed route.
+# After detailed routing the repair has only diodes: five rounds at a margin
+# of 30% put 16,056 in for 1,061 nets and left 270, so it runs one round at
+# 10% here.
 if {[check_antennas -report_file $reports/5_route_antenna.rpt] > 0} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
     detailed_route -output_drc $reports/5_route_drc_2.rpt -droute_end_iter 20 -verbose 1
     check_antennas -report_file $reports/5_route_antenna_2.rpt
 }

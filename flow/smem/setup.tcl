@@ -36,10 +36,14 @@ proc report_slack {label} {
 #
 # The reset pins reach the registers past the synchronisers only through the
 # test_mode bypass, which sign-off times in shift alone (40 ns). With test_mode
-# free, the functional bound on those paths counts the mean clock arrival of the
-# input delay (7 ns once the tree is balanced) against a capture that ignores
-# latency, so their setup is left out here too.
+# free, the functional bound of one period ignoring latency, counted from the
+# mean clock arrival (about 9 ns at ss), would fall on the whole reset tree,
+# so their setup is left out here; the only functional path, from each pin
+# to its synchroniser, is a buffer or two. smem_time_reset_hold keeps their
+# hold and removal checks, which the functional mode drops: without them the
+# first routed top missed removal in shift by 0.077 ns at ss on rst_reg_n.
 proc read_constraints {} {
+    set ::smem_time_reset_hold 1
     read_sdc $::env(TOP_ROOT)/constraints/smem.sdc
     unset_case_analysis [get_ports {scan_en test_mode}]
     set_false_path -setup -from [get_ports {scan_en test_mode rst_n rst_reg_n}]

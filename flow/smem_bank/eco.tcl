@@ -32,17 +32,47 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# Strongest cell of a master's family (the same name up to its drive number)
+proc strongest {master} {
+  if {![regexp {^(.*_)(\d+)$} [$master getName] -> family size]} {
+    return $master
+  }
+  set best $master
+  foreach cell [get_lib_cells ${family}*] {
+    set name [get_name $cell]
+    set other [string range $name [string length $family] end]
+    if {[string is digit -strict $other] && $other > $size} {
+      set size $other
+      set best [[ord::get_db] findMaster $name]
+    }
+  }
+  return $best
+}
+
+proc centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # Nets round the north macro
 # A net between the gap and the logic routes round u_sram1 through the strip
 # east of it, about twice as far as placement and repair estimate, and after
 # repair its far end still stood up to 0.41 ns over the slew limit with a
-# buf_12 driving it. Such a net gets a buffer in the strip, level with the
-# middle of its run. A clock net buffered so in the first version delayed its
-# capture registers and broke hold by 0.81 ns at ss, so clock nets are left
-# to the tree.
+# buf_12 driving it. Such a net, if over 0.5 ns as routed, gets a buffer in
+# the strip, level with the middle of its run: at a threshold of 0.6 ns, one
+# net that stood at 0.57 ns as routed ended at 0.79 ns after the ECO's own
+# route (0.32 pF of wire), which the repair below, on global-route
+# parasitics, did not see, and a buf_16 beside its driver left it at 0.81 ns.
+# Every other such net whose driver is not the strongest of its family gets
+# a buf_16 beside the driver. (Resizing the driver in place stopped the
+# estimator with EST-0104, on the extracted parasitics and inside the
+# incremental global route alike.)
+# A clock net buffered in the strip in the first version delayed its capture
+# registers and broke hold by 0.81 ns at ss, so clock nets are handled below.
 set strip_macro [[$block findInst u_sram1/u_macro] getBBox]
 set strip_x [expr {([$strip_macro xMax] + [[$block getCoreArea] xMax]) / 2}]
 set split 0
+set upsized_crossing 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
     continue
@@ -72,43 +102,34 @@ foreach net [$block getNets] {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set from_south [expr {$y < [$strip_macro yMin] && $north > 0}]
   set from_north [expr {$y > [$strip_macro yMax] && $south > 0}]
-  if {$worst > 0.6 && ($from_south || $from_north)} {
+  if {$worst > 0.5 && ($from_south || $from_north)} {
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net [$net getName] \
       -location [list [expr {$strip_x / double($dbu)}] [expr {([$strip_macro yMin] + [$strip_macro yMax]) / 2.0 / $dbu}]] \
       -buffer_name strip_buffer -net_name strip_net
     incr split
+  } elseif {$from_south || $from_north} {
+    set inst [$driver getInst]
+    if {[strongest [$inst getMaster]] ne [$inst getMaster]} {
+      lassign [centre $driver] x y
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net [$net getName] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name drive_buffer -net_name drive_net
+      incr upsized_crossing
+    }
   }
 }
-puts "eco: $split nets round the north macro buffered in the strip"
+puts "eco: $split nets round the north macro buffered in the strip, $upsized_crossing others given a buf_16 at their driver"
 
 # Clock nets round the macros
 # Clock nets are left to the tree, but tree nets that route round the macros
-# stood at up to 0.95 ns at ss after the first ECOs. The driver of such a net
-# becomes the strongest cell of its family. Where it already is, the sinks
+# stood at up to 0.95 ns at ss after the first ECOs. Such a net whose driver
+# is not the strongest of its family gets a clkbuf_16 beside it. Where the
+# driver already is, the sinks
 # more than 400 um from it get a clkbuf_16 of their own, beside the nearest
 # of them: the tree's first-level net clknet_1_0_0_clk ran from its
 # clkbuf_16 north of u_sram1 to sinks in the gap and below u_sram0, with
 # 0.49 pF of wire, and stood at 0.86 ns at ss. The port-register balancing
 # and hold repair below then see the new delays.
-proc strongest {master} {
-  if {![regexp {^(.*_)(\d+)$} [$master getName] -> family size]} {
-    return $master
-  }
-  set best $master
-  foreach cell [get_lib_cells ${family}*] {
-    set name [get_full_name $cell]
-    set other [string range $name [string length $family] end]
-    if {[string is digit -strict $other] && $other > $size} {
-      set size $other
-      set best [[ord::get_db] findMaster $name]
-    }
-  }
-  return $best
-}
-proc centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 set upsized 0
 set split_clock 0
 foreach net [$block getNets] {
@@ -130,10 +151,12 @@ foreach net [$block getNets] {
   if {$worst <= 0.6 || ![regexp {clkbuf|dlclkp} [[$inst getMaster] getName]]} {
     continue
   }
-  set master [strongest [$inst getMaster]]
-  if {$master ne [$inst getMaster]} {
-    puts "eco: clock net [$net getName] at [format %.3f $worst] ns, [[$inst getMaster] getName] to [$master getName]"
-    $inst swapMaster $master
+  if {[strongest [$inst getMaster]] ne [$inst getMaster]} {
+    puts "eco: clock net [$net getName] at [format %.3f $worst] ns, a clkbuf_16 at its [[$inst getMaster] getName] driver"
+    lassign [centre $driver] x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [$net getName] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clkbuf_drive -net_name clk_drive
     incr upsized
     continue
   }
@@ -162,7 +185,7 @@ foreach net [$block getNets] {
     incr split_clock
   }
 }
-puts "eco: $upsized clock drivers upsized, $split_clock clock nets split"
+puts "eco: $upsized clock nets given a clkbuf_16 at their driver, $split_clock clock nets split"
 detailed_placement
 
 # Global route afresh
@@ -178,6 +201,7 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+
 set_global_routing_layer_adjustment met1 0.40
 set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.0
@@ -188,10 +212,11 @@ estimate_parasitics -global_routing
 report_eco "global route after the strip buffers"
 
 # Repair on the global route
-# The slew margin is 20%, since the global route's estimate read below the
-# extraction on these detours.
+# The slew margin is 30%, since the global route's estimate reads below the
+# extraction on these detours: at a margin of 20% one net from the gap to
+# the logic, driven by a buf_12, ended at 0.79 ns at ss once extracted.
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 30 -cap_margin 20
 
 # Port registers' clock arrival
 # The incremental global route keeps the parasitics of the nets that it
