@@ -26,14 +26,16 @@ verdict() {
 }
 
 signoff_only() {
-  local config=$1 checks=$2 log=build/ci/$(basename "$config" .toml).$3.log
+  local config=$1 checks=$2
+  local log=build/ci/$(basename "$config" .toml).$3.log
   mkdir -p build/ci
   signoff run "$config" -j 8 --only "$checks" --out "build/ci/$(basename "$config" .toml).$3" 2>&1 | tee "$log"
   verdict "$log"
 }
 
 signoff_early() {
-  local config=$1 input=$2 log=build/ci/$(basename "$config" .toml).early.log
+  local config=$1 input=$2
+  local log=build/ci/$(basename "$config" .toml).early.log
   mkdir -p build/ci
   signoff run "$config" -j 8 --early "$input" 2>&1 | tee "$log"
   verdict "$log"

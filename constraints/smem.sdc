@@ -120,20 +120,20 @@ if {$::smem_mode eq "shift"} {
 } else {
     # Outside shift, rst_n only enters the core synchroniser and rst_reg_n only
     # clears the clk_reg synchroniser, both asynchronous to their clock. We bound
-    # the path to one period and drop the hold and removal checks. The pins get
-    # no external budget: the bound's capture side ignores the clock latency
-    # while the input delay counts from the mean clock arrival (about 9 ns at
-    # ss), so the 40% budget of the test inputs left the first routed top at
-    # -1.79 ns with a single buffer between rst_n and the synchroniser.
-    set_input_delay {*}$outside -max 0.0 [get_ports rst_n]
-    set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
-    set_input_delay {*}$outside_reg -max 0.0 [get_ports rst_reg_n]
-    set_input_delay {*}$outside_reg -min 0.0 [get_ports rst_reg_n]
+    # the path to one period, counted from the pin, and drop the hold and removal
+    # checks. The bound's capture side ignores the clock latency, so the input
+    # delay counts from the ideal clock edge: counted from the mean clock arrival,
+    # as the synchronous ports' budgets are, it left -1.79 ns at ss with a 40%
+    # budget and -1.92 ns with none in the first two routed tops, since the tree
+    # takes 9 to 12 ns to the registers there.
+    set_input_delay -clock clk 0.0 [get_ports rst_n]
+    set_input_delay -clock clk_reg 0.0 [get_ports rst_reg_n]
     set_max_delay -ignore_clock_latency -from [get_ports rst_n] $::smem_clk_period
     set_max_delay -ignore_clock_latency -from [get_ports rst_reg_n] $::smem_reg_period
     # The implementation flow leaves test_mode free, and so times the shift
-    # mode's reset paths in this mode: it sets smem_time_reset_hold and keeps
-    # their hold and removal checks, whose minimum input delay equals shift's.
+    # mode's reset paths in this mode: it sets smem_time_reset_hold to keep
+    # their hold and removal checks, and gives them shift's minimum input
+    # delay itself (flow/smem/setup.tcl).
     if {![info exists ::smem_time_reset_hold] || !$::smem_time_reset_hold} {
         set_false_path -hold -from [get_ports rst_n]
         set_false_path -hold -from [get_ports rst_reg_n]

@@ -37,9 +37,9 @@ controller pass on its synthesised and final netlists.
 Own checks, last run
 --------------------
 
-``make -k check-floorplan check-floorplan-top scan-sim scan-sim-top xcheck targets flat-timing``
-ran on the routed controller (r08) and the placed top of r07, whose detailed route had not
-finished. Each check has a fault target (``make own-faults``) that feeds it a bad input.
+``make -k check-floorplan check-floorplan-top scan-sim scan-sim-top xcheck targets`` and
+``make flat-timing`` ran on the signed-off controller (r10) and the routed top (r09). Each check
+has a fault target (``make own-faults``) that feeds it a bad input.
 
 .. list-table::
    :header-rows: 1
@@ -52,25 +52,36 @@ finished. Each check has a fault target (``make own-faults``) that feeds it a ba
      - pass
      - 36 rows: utilisation, outline, macro orientations and channels, pins, layers, chains
    * - ``check-floorplan-top``
-     - fail
-     - chain 19 began on ``u_reset/u_reg_sync/meta``; the scan stitch now puts a plain flop at the
-       head of such a chain, which the next top placement takes
+     - pass
+     - 34 rows: orientations, channels (27.2 um), pins, layers, the 20 chains and their heads
    * - ``scan-sim``, ``scan-sim-top``
      - pass
-     - every chain of both netlists shifted with 0s and 1s held in the reset stages
+     - every chain of both placed netlists shifted with 0s and 1s held in the reset stages
+       (6 and 31 rows)
    * - ``xcheck``
      - pass
-     - no control output unknown after reset (four-state Icarus run)
+     - no control output unknown after reset (four-state Icarus run, 18 rows)
    * - ``targets``
      - pass
-     - 18 rows, the top's from its placed database, so its clock figures are early
+     - 41 rows from the final databases; the top's clock figures come from its own timing of
+       ``6_final.odb``, and its clk insertion range (6.63 to 12.89 ns at ss) counts the
+       controllers' clock pins, which the tree reaches about 5 ns early so that their own
+       insertion delay lands their flops level with the top's
    * - ``flat-timing``
      - fail
-     - on the controller's final netlist and the top's placed one, placement-estimated wires and
-       ideal clocks: func and bist pass in every context; shift fails hold by 0.278 ns at ss and
-       0.088 ns at ff, and the controllers' shift budgets (40% of 40 ns) by about 3 ns at
-       ``rst_n`` in and 1.8 ns at ``scan_out`` out. Flat timing on routed parasitics waits for the
-       top's detailed route.
+     - both final netlists, the routed wires extracted with the kit's maximum rules (ss) and
+       minimum rules (ff), every loaded driver annotated. Setup passes in every mode (+0.275 ns at
+       ss in func), and every path across the partition boundary passes (worst hold out of a
+       controller +0.067 ns at ff). Hold fails at the top's requester inputs by 0.585 ns at ss and
+       0.408 ns at ff, into port registers that the tree reaches late (the cause of the port-skew
+       miss in ``signoff/pending``); the flat mean clock arrival that the input budgets count from
+       also takes in the controllers' registers (9.35 ns at ss against 11.44 ns for the top's
+       registers alone).
+
+The first flat run on routed data read the sign-off run's SPEF files merged into one; it left
+55,743 drivers unannotated, as the extractor there escapes the slashes inside the controller's
+names. Reading them with ``read_spef -path`` per controller annotated fewer still. The script now
+extracts both levels itself with OpenRCX, whose SPEF the merge reads.
 
 Known limits
 ------------

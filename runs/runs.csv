@@ -7,3 +7,5 @@ r05,smem,global route (congested); final without detailed route,-0.111 (placed),
 r06,smem_bank,global route (macros R0 and MX),+2.542 (placed),0,,7165 (one macro at each end); 111 to 155 (both at the south end),not run,1410528 (die),r06_bank_macros.rst
 r07,smem,global route (1000 um column),-0.185 (global route),-0.47,-0.281 ff (global route),68,detailed route not finished,9185998 (die),r07_top_column.rst
 r08,smem_bank,GDS and sign-off after the ECO stage,+1.187,0,+0.109,0,0 router markers; DRC clean,1410528 (die),r08_bank_route_eco.rst
+r10,smem_bank,GDS and sign-off (PASS),+1.230,0,+0.094,0,0 router markers; DRC clean,1410528 (die),r10_bank_rebuild.rst
+r09a,smem,GDS and sign-off (first routed top),-1.791 (sign-off; reset-pin bound),-2.0,-0.077 (removal in shift),0,0 router markers; DRC clean,9185998 (die),r09_top_routed.rst

@@ -4,15 +4,15 @@ smem_bank,bench_cycles,3046
 smem_bank,bench_march_cycles,20488
 smem_bank,bench_read_latency_cycles,8
 smem_bank,bench_read_latency_spread_cycles,0
-smem_bank,cell_area_um2,262215
+smem_bank,cell_area_um2,262911
 smem_bank,core_area_um2,1.38441e+06
 smem_bank,die_area_um2,1.41053e+06
 smem_bank,excepted_endpoints,0
 smem_bank,exceptions,2
-smem_bank,hold_slack_ns,0.108833
+smem_bank,hold_slack_ns,0.094455
 smem_bank,period_ns,13.333
-smem_bank,power_mw,30.4872
-smem_bank,setup_slack_ns,1.18686
+smem_bank,power_mw,30.2777
+smem_bank,setup_slack_ns,1.22985
 smem_bank,synth_cells,13588
 smem_bank,timed_endpoints,29244
-smem_bank,wire_length_um,1.35156e+06
+smem_bank,wire_length_um,1.34085e+06

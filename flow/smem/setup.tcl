@@ -47,6 +47,10 @@ proc read_constraints {} {
     read_sdc $::env(TOP_ROOT)/constraints/smem.sdc
     unset_case_analysis [get_ports {scan_en test_mode}]
     set_false_path -setup -from [get_ports {scan_en test_mode rst_n rst_reg_n}]
+    # Shift's minimum input delay on the reset pins: zero at the mean clock
+    # arrival (the functional modes count from the ideal edge)
+    set_input_delay {*}$::outside -min 0.0 [get_ports rst_n]
+    set_input_delay {*}$::outside_reg -min 0.0 [get_ports rst_reg_n]
 }
 
 # Top-level nets are long and run on met3 to met5, so met1 overstates them.

@@ -255,6 +255,54 @@ while {[check_antennas -report_file build/bank/5_2_antennas.rpt] && $rounds < 2}
   incr rounds
 }
 
+# A net that still breaks the rule after those rounds already carries
+# diodes, which repair_antennas leaves alone (GRT-0243): it gets one more
+# diode beside the pin that breaks the rule, and the router wires it in. In
+# the first run of this stage one SRAM address net stood at 8,577 against
+# 7,495 on met4 after two rounds.
+proc violating_pins {path} {
+  set found {}
+  set net ""
+  set report [open $path]
+  while {[gets $report line] >= 0} {
+    set words [split [string trim $line]]
+    if {[lindex $words 0] eq "Net:"} {
+      set net [lindex $words end]
+    } elseif {[lindex $words 0] eq "Pin:" && $net ne ""} {
+      lappend found [list $net [lindex $words end-1]]
+      set net ""
+    }
+  }
+  close $report
+  return $found
+}
+if {[check_antennas -report_file build/bank/5_2_antennas.rpt]} {
+  set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  set added 0
+  global_route -start_incremental
+  foreach entry [violating_pins build/bank/5_2_antennas.rpt] {
+    lassign $entry net_name pin_name
+    set net [$block findNet $net_name]
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$net eq "NULL" || $inst eq "NULL"} {
+      error "eco: antenna report names $net_name at $pin_name, which the database does not hold"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    lassign [centre $iterm] x y
+    set diode [odb::dbInst_create $block $diode_master eco_diode_[incr added]]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect $net
+    puts "eco: one more diode on $net_name at $pin_name"
+  }
+  detailed_placement
+  global_connect
+  global_route -end_incremental
+  detailed_route -output_drc build/bank/5_2_drc.rpt -droute_end_iter 10 -verbose 1
+  check_antennas -report_file build/bank/5_2_antennas.rpt
+}
+
 # Router's markers
 set markers 0
 set report [open build/bank/5_2_drc.rpt]

@@ -3,6 +3,8 @@
 CHECKS := build/checks
 CHECK_SCRIPTS := signoff/scripts
 CHECK_TIME := timeout 180
+# Flat timing extracts both routed levels first (about 4 minutes)
+FLAT_TIME := timeout 1800
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -python
 # The scripts import each other, and no bytecode cache belongs in the source tree
 export PYTHONDONTWRITEBYTECODE := 1
@@ -95,17 +97,17 @@ targets-fault:
 
 # Flat timing across both levels
 flat-timing:
-	$(CHECK_TIME) python3 $(CHECK_SCRIPTS)/flat_timing.py --work $(CHECKS)/flat --report $(CHECKS)/flat_timing.rpt
+	$(FLAT_TIME) python3 $(CHECK_SCRIPTS)/flat_timing.py --work $(CHECKS)/flat --report $(CHECKS)/flat_timing.rpt
 
 # Half of the bank's nets without parasitics
 flat-timing-fault:
 	mkdir -p $(CHECKS)/faults/bank_spef
-	$(CHECK_TIME) python3 $(CHECK_SCRIPTS)/flat_timing.py --export-only --work $(CHECKS)/faults/flat
+	$(FLAT_TIME) python3 $(CHECK_SCRIPTS)/flat_timing.py --export-only --work $(CHECKS)/faults/flat
 	for corner in ss_100C_1v60 ff_n40C_1v95; do \
 		python3 $(CHECK_SCRIPTS)/cut_spef.py $(CHECKS)/faults/flat/smem_bank/$$corner.spef \
 			$(CHECKS)/faults/bank_spef/$$corner.spef; \
 	done
-	$(call expect_failure,$(CHECK_TIME) python3 $(CHECK_SCRIPTS)/flat_timing.py --modes func --ideal-clocks \
+	$(call expect_failure,$(FLAT_TIME) python3 $(CHECK_SCRIPTS)/flat_timing.py --modes func --ideal-clocks \
 		--bank-netlist $(CHECKS)/faults/flat/smem_bank.v --bank-spef-dir $(CHECKS)/faults/bank_spef \
 		--top-netlist $(CHECKS)/faults/flat/smem.v --top-spef-dir $(CHECKS)/faults/flat/smem \
 		--work $(CHECKS)/faults/flat,$(CHECKS)/faults/flat_timing.log,func parasitics .*FAIL)

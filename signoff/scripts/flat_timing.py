@@ -19,6 +19,9 @@ BANKS = ("u_bank0", "u_bank1", "u_bank2", "u_bank3")
 CLOCK_PORTS = ("clk",)
 TIE = "sky130_fd_sc_hd__conb"
 SRAM_LIB = "build/bank/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
+RCX_RULES = {corner: os.path.join(os.environ.get("PDK_ROOT", ""),
+                                  f"sky130A/libs.tech/openlane/rules.openrcx.sky130A.{side}.calibre")
+             for corner, side in (("ss_100C_1v60", "max"), ("ff_n40C_1v95", "min"))}
 
 
 def cell_lib(corner):
@@ -45,11 +48,21 @@ def export(level, database, work, timeout):
         else:
             lines.append(f"read_liberty -corner {corner} build/top/views/smem_bank_{corner}.lib")
     lines.append(f"read_db {database}")
-    lines.append(f"source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl")
-    if level == "smem":
-        # As in the top's placement: long top nets run on met3 to met5
-        lines += ["set_wire_rc -signal -layer met3", "set_wire_rc -clock -layer met4"]
-    lines += [f"estimate_parasitics -placement -spef_file {spef}", f"write_verilog {netlist}"]
+    routed = os.path.basename(database).startswith("6_final")
+    if routed:
+        # The routed wires, extracted with the kit's rules: maximum for the slow
+        # corner, minimum for the fast one
+        lines.append("define_process_corner -ext_model_index 0 X")
+        for corner, rules in RCX_RULES.items():
+            lines += [f"extract_parasitics -ext_model_file {rules}",
+                      f"write_spef {os.path.join(work, f'{level}_{corner}.spef')}"]
+    else:
+        lines.append(f"source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl")
+        if level == "smem":
+            # As in the top's placement: long top nets run on met3 to met5
+            lines += ["set_wire_rc -signal -layer met3", "set_wire_rc -clock -layer met4"]
+        lines.append(f"estimate_parasitics -placement -spef_file {spef}")
+    lines.append(f"write_verilog {netlist}")
     # Without a tree the clock port still drives the registers itself
     lines.append('puts "CLOCK_LOADS [llength [get_pins -of_objects [get_nets clk]]]"')
     script = os.path.join(work, f"export_{level}.tcl")
@@ -74,7 +87,7 @@ def export(level, database, work, timeout):
         os.replace(written, spefs[corner])
     if not os.path.isfile(netlist):
         raise FileNotFoundError(f"export of {level} did not write {netlist}")
-    return netlist, spefs, int(loads[0]) <= 64
+    return netlist, spefs, int(loads[0]) <= 64, routed
 
 
 def uncertainty(mode):
@@ -293,7 +306,7 @@ def main():
     parser.add_argument("--ideal-clocks", action="store_true", help="time the given files without a clock tree")
     parser.add_argument("--export-only", action="store_true", help="write the netlists and SPEF files, then stop")
     parser.add_argument("--work", default="build/checks/flat")
-    parser.add_argument("--timeout", type=int, default=170)
+    parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--report")
     args = parser.parse_args()
 
@@ -328,11 +341,15 @@ def main():
                 table.note(f"{level}: no final database, the placed one is used")
         if not os.path.isfile(database):
             raise FileNotFoundError(f"{database} not found")
-        netlist_path, spefs, built = export(level, database, work, args.timeout)
+        netlist_path, spefs, built, routed = export(level, database, work, args.timeout)
         views[level] = (netlist_path, spefs)
         tree = tree and built
-        table.note(f"{level}: netlist and placement-estimated parasitics from {database}, "
-                   "one wire RC for both corners")
+        if routed:
+            table.note(f"{level}: netlist and extracted parasitics from {database}, the kit's maximum "
+                       "rules for ss and minimum rules for ff")
+        else:
+            table.note(f"{level}: netlist and placement-estimated parasitics from {database}, "
+                       "one wire RC for both corners")
     if args.export_only:
         print(f"flat-timing: netlists and parasitics written to {work}")
         return 0
