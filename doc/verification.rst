@@ -90,6 +90,12 @@ Known limits
   BIST, macro 0's R port always selected, the RW port also read on an R-port operation) whose
   data lands in capture registers that no output reads under the test-bus protocol. We have not
   written a test that breaks the protocol to expose them.
+- One top mutant survives in the sign-off run's mutant check: ``count == 2'd2`` stuck at 1 in
+  ``head_load`` (``rtl/smem_port.sv``, the requester port's entry loads). It adds a head load
+  only when the last entry leaves with no new request (one entry, popped, none accepted); the
+  head register is then empty, and the next accepted request loads it again before it is read.
+  By that reasoning (not proved) no test at the ports can tell it apart; it costs only a clock
+  pulse of the head register's gate.
 - The two RTL assertions (the idle macro cycle around an ownership change in ``smem_bank`` and
   the response tag check in ``smem_rsp_xbar``) start after the first microsecond. Before the
   power-up reset has reached the logic, a simulation that starts from random or all-ones state

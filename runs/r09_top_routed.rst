@@ -112,7 +112,34 @@ an earlier tree net, leaf nets whose port registers run early get a clock buffer
 Sign-off on r09
 ---------------
 
-SIGNOFF_PLACEHOLDER
+``signoff run signoff/smem.toml --record`` on r09 (32 minutes; DRC ended last, at 1,916 s) ended::
+
+    SIGNOFF FAIL smem (not signed off): 27 passed; failed: clocks, electrical; open: antenna
+
+It passed DRC, LVS (the controllers as black boxes, signed off in their own run), levels, slack
+(setup +0.021 ns at ss, hold +0.036 ns at ff, by the controllers' views), power (162.65 mW with
+the four controllers at 30.28 mW each), IR drop and the rest. It failed:
+
+* ``clocks``: port skew 0.837 ns at ss (81 of 932 port registers over 0.5 ns, the worst
+  ``g_port[0].u_port/head_request[56]`` 0.84 ns after the mean of 11.44 ns), down from 331 in
+  r09a.
+* ``electrical``: 157 pins over the 1.5 ns slew limit at ss, 153 of them antenna diodes on nets
+  that carry up to 45 of them (worst 2.36 ns), and two capacitance misses: the clk port drives
+  216.5 fF to the root buffer 880 um away (the SDC's ``buf_2`` allows 198.7 fF), and one hold
+  buffer drives 103.1 fF (100.7 fF).
+* ``antenna`` (listed): 99 nets, 74 of them at controller input pins, mostly on met3.
+
+The electrical and clocks rows were written into ``signoff/pending`` after this run had read the
+list. ``signoff run signoff/smem.toml --only antenna,electrical,clocks`` with them reads::
+
+    SIGNOFF PARTIAL smem (not signed off): 0 passed; open: antenna, clocks, electrical
+
+A clock buffer beside the clk pin, a slew repair after each diode round, and port-register
+balancing on extracted clock arrivals are the next changes; none was tried here.
+
+Flat timing on both routed levels (``make flat-timing``, extracted with the kit's rules) passes
+setup in every mode and every path across the partition boundary, and fails hold at the top's
+requester inputs (-0.585 ns at ss, -0.408 ns at ff) into the late port registers.
 
 Figures rest on the controller's views and on the macros' typical-only views, so they are
 estimates.

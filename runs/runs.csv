@@ -9,3 +9,4 @@ r07,smem,global route (1000 um column),-0.185 (global route),-0.47,-0.281 ff (gl
 r08,smem_bank,GDS and sign-off after the ECO stage,+1.187,0,+0.109,0,0 router markers; DRC clean,1410528 (die),r08_bank_route_eco.rst
 r10,smem_bank,GDS and sign-off (PASS),+1.230,0,+0.094,0,0 router markers; DRC clean,1410528 (die),r10_bank_rebuild.rst
 r09a,smem,GDS and sign-off (first routed top),-1.791 (sign-off; reset-pin bound),-2.0,-0.077 (removal in shift),0,0 router markers; DRC clean,9185998 (die),r09_top_routed.rst
+r09,smem,GDS and sign-off (27 passed; clocks and electrical failed; antenna open),+0.021,0,+0.036,0,0 router markers; DRC and LVS clean,9185998 (die),r09_top_routed.rst

@@ -9,44 +9,62 @@ requester. The top (`smem`) holds the port units, the scheduler and crossbar, th
 port with its clk_reg crossing, and an in-system memory BIST that runs a march program over every
 macro and both macro ports.
 
-<img src="doc/images/smem_placed.png" alt="smem placed" width="260"> <img src="doc/images/smem_bank_routed.png" alt="smem_bank routed" width="160">
+<img src="doc/images/smem_routed.png" alt="smem routed" width="260"> <img src="doc/images/smem_bank_routed.png" alt="smem_bank routed" width="160">
 
-Left: the top as first placed, with the controllers in four orientations around the center column
-(400 um then; 1,000 um since r07). Right: one bank controller as routed, from
-`build/bank/6_final.odb` by `flow/smem_bank/image.tcl`: both macros at the south end (`u_sram0`
-mirrored below `u_sram1`), the logic at the north end beside the pin edge (east), and the strip
-east of `u_sram1` that carries the nets between the macros' gap and the logic.
+Left: the top as routed (r09), from `build/top/6_final.odb` by `flow/smem/image.tcl`: the four
+controllers in their four orientations around the 1,000 um center column, and its logic and wires
+between the ports (south edge) and the controllers' pin groups near the die center. Right: one bank
+controller as routed (r10), from `build/bank/6_final.odb` by `flow/smem_bank/image.tcl`: both
+macros at the south end (`u_sram0` mirrored below `u_sram1`), the logic at the north end beside
+the pin edge (east), and the strip east of `u_sram1` that carries the nets between the macros'
+gap and the logic.
 
 ## Targets and measured figures
 
-Figures come from the runs named in the last column (records in `runs/`). The controller figures
-come from its routed layout after the ECO stage and a whole sign-off run (r08, SIGNOFF FAIL on one
-check, electrical). The top is global-routed but not detail-routed yet, so its figures are
-estimates. Every figure that involves the macros rests on their typical-only timing views, so all
-timing here is an estimate. The design is **not signed off**: the open items stand in
-`signoff/pending` with their figures.
+Figures come from the runs named in the last column (records in `runs/`). The controller is signed
+off: `signoff run signoff/smem_bank.toml --record` ended `SIGNOFF PASS smem_bank: 28 passed` on its
+routed layout (r10). The top was routed to GDS and run through sign-off (r09):
+`SIGNOFF FAIL smem (not signed off): 27 passed; failed: clocks, electrical; open: antenna`. Its
+misses stand in `signoff/pending` with their figures. Every figure that involves the macros rests
+on their typical-only timing views, so all timing here is an estimate, and the top's power counts
+each controller with the figure of its own run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | setup slack at least 0 | bank +1.187 ns (routed, sign-off run); top -0.185 ns (global-route estimate, no repair after global routing) | r08, r07 |
-| hold at ff, 50 ps uncertainty | hold slack at least 0 | bank +0.109 ns (routed); top -0.281 ns (global-route estimate) | r08, r07 |
-| scan shift, 25 MHz | setup slack at least 0 | bank: met in the shift mode of the sign-off run | r08 |
+| core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | setup slack at least 0 | bank +1.230 ns, top +0.021 ns (sign-off runs; the top times the controllers by their views); flat across both levels +0.275 ns | r10, r09 |
+| hold at ff, 50 ps uncertainty | hold slack at least 0 | bank +0.094 ns, top +0.036 ns (sign-off runs); flat across both levels -0.408 ns at ff and -0.585 ns at ss at the top's requester inputs, into late port registers | r10, r09 |
+| scan shift, 25 MHz | setup slack at least 0 | met in the shift mode of both sign-off runs; flat +15.0 ns at ss | r10, r09 |
 | read latency, every bank | at most 8 cycles, spread 0 | 8 cycles, spread 0 | testbench test=latency |
 | peak rate | 4 accesses per cycle | 4.00 | testbench test=workload |
 | ten-operation march over every macro and port | at most 24,576 cycles | 20,488 cycles (March C-) | testbench test=march |
-| controller outline | 1:2 at 54% utilisation | 839.8 x 1679.6 um, 54% at the floorplan | r02, RTL freeze |
-| channels between controllers | at most 40 um | 27.2 um | r07 |
-| layers | bank met1-met4 (met5 supply), top met1-met5 | bank routed on met1-met4, 0 router markers, DRC clean | r08 |
-| controller port registers | within 0.5 ns of the mean clock arrival | met (sign-off clocks check) | r08 |
-| controller slew | 0.75 ns | 23 pins over at ss (worst 1.21 ns), 1 at tt, on nets round the north macro | r08 |
-| static IR drop | 1.5% per level | bank: passes the sign-off ir check (fed from every met5 pin, optimistic) | r08 |
-| controller size | about 14,000 cells | 13,588 cells at depth 12 | r01, r08 |
-| top size | about 11,000 cells | 18,367 cells (plan corrected to about 18,000) | r03 |
-| top die | set by die cost | 2691.0 x 3413.6 um, with a 1,000 um center column for routing | r07 |
+| controller outline | 1:2 at 54% utilisation | 839.8 x 1679.6 um, 54% at the floorplan, 61% routed | r02, r10, RTL freeze |
+| channels between controllers | at most 40 um | 27.2 um | r09 |
+| layers | bank met1-met4 (met5 supply), top met1-met5 | both routed with 0 router markers, DRC and LVS clean | r10, r09 |
+| port registers | within 0.5 ns of the mean clock arrival | bank met; top 0.837 ns at ss (81 of 932 over) | r10, r09 |
+| slew | bank 0.75 ns, top 1.5 ns (Liberty) | bank met; top 157 pins over at ss, 153 of them antenna diodes (worst 2.36 ns), and the clk port at 216.5 fF against 198.7 fF | r10, r09 |
+| antenna | none | bank none; top 99 nets over, 74 at controller input pins | r10, r09 |
+| static IR drop | 1.5% per level | both pass the sign-off ir check (fed from every met5 pin, optimistic) | r10, r09 |
+| power | reported | bank 30.28 mW; top 162.65 mW with its four controllers | r10, r09 |
+| controller size | about 14,000 cells | 13,588 cells at depth 12 | r01, r10 |
+| top size | about 11,000 cells | 18,578 cells synthesised (plan corrected to about 18,000) | r03, r09 |
+| top die | set by die cost | 2691.0 x 3413.6 um (9.19 mm2), with a 1,000 um center column for routing | r07, r09 |
 
 RTL freeze: commit `e9c1832`. The controller's standard-cell area at freeze is 135,185 um2
 (704,262 um2 with its two macros), and 54% utilisation gives the 1:2 outline of 839.8 x 1679.6 um,
 1,410,528 um2 of die.
+
+## Status
+
+Closed: the controller is signed off (r10). The top is routed to GDS with no router marker, passes
+DRC, LVS, levels, setup and hold in its sign-off run, and its own checks (floorplan, scan shift,
+four-state reset, targets) pass (r09, `doc/verification.rst`).
+
+Open, each with its figure in `signoff/pending` or `doc/verification.rst`: the top's port-register
+skew (0.837 ns), its slew on diode-laden nets and the clk port's load, its 99 antenna nets, and flat
+hold at its requester inputs (-0.585 ns at ss), which shares the port-skew cause. The top's stages
+read the controller's views from before its last two ECO revisions; its abstract copy from the
+final controller is identical, and its sign-off run read the final views, but `make top` now
+rebuilds it.
 
 ## Building and testing
 
