@@ -253,6 +253,20 @@ Found in integration
        the strip beside the north macro.
      - ``check-floorplan`` orientation and channel checks, and the routing
        and drc checks of the controller's sign-off run
+   * - I3
+     - Outside shift, the top's SDC bounds each reset pin to its
+       synchroniser by one period with ``-ignore_clock_latency``, but gave
+       the pin an input delay counted from the mean clock arrival, like the
+       synchronous ports. With the tree at 9 to 12 ns at ss the bound could
+       not be met: the first routed tops read -1.79 ns and -1.92 ns with a
+       buffer or two on the path (``runs/r09_top_routed.rst``).
+     - medium
+     - Outside shift the reset pins' input delay counts from the ideal
+       clock edge; in shift they keep the test inputs' budget. The
+       implementation flow, which times every mode's paths at once, gives
+       them shift's minimum input delay and keeps their hold and removal
+       checks.
+     - The slack check of the top's sign-off run (r09)
 
 The remaining runs, ``test=workload`` and ``test=regs``, cover normal
 operation that no finding singled out. The workload run also gives the
