@@ -593,7 +593,7 @@ at 20 to 40% in 50 um bins. Exclusive regions were used up to r07 (the port
 units, ``smem_reg_if`` and ``smem_regs`` in the south one; the scheduler,
 crossbar, BIST engine and fail capture in the center one, each sized at 15%);
 the logic piled up against their facing edges at up to 73%, and the global
-route's overflow lay in that pile (``runs/r09_top_routed.rst``). The channel
+route's overflow lay just north of that pile (``runs/r09_top_routed.rst``). The channel
 between the two controllers of a column is ten rows (27.2 um), and a soft
 blockage keeps it for buffers.
 

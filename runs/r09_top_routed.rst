@@ -3,7 +3,7 @@ Top level: placement without regions, and the first detailed route
 
 The top of ``runs/r07_top_column.rst`` ended its global route with 68 overflows near the die
 center, and its detailed route began with 64,262 markers at about 14 minutes a pass; it was
-stopped after the second pass. These runs found why, routed the top to GDS for the first time,
+stopped in its third pass. These runs found why, routed the top to GDS for the first time,
 and ran sign-off on it.
 
 Piles at the region edges
@@ -12,8 +12,8 @@ Piles at the region edges
 A map of the placed cell area in 50 um bins (``3_place.odb`` of r07) showed the logic in two
 bands: the center region's cells piled against its south edge (50 to 73% at y = 1,350 to
 1,400 um), the south region's against its north edge (35 to 59% at y = 1,050 um), and an empty
-band of about 150 um between them. The 68 overflows of r07 lay in the first pile, on nets of the
-response crossbar. The regions had been sized at 15% so that the logic would spread; the placer
+band of about 150 um between them. The 68 overflows of r07 lay just north of the first pile
+(y = 1,518 to 1,601 um), on nets of the response crossbar. The regions had been sized at 15% so that the logic would spread; the placer
 instead pressed each region's cells against the edge that faced the other's.
 
 Placed at the same density (0.3) with no region at all (r09a), the logic settles in the south half

@@ -203,7 +203,7 @@ foreach {lower upper} {u_bank0 u_bank2 u_bank1 u_bank3} {
 # end, the scheduler, crossbar, BIST engine and fail capture round the die
 # center, each sized at 15%), it piled up against the regions' facing edges
 # (50 to 73% in 50 um bins), with an empty band of 150 um between them, and
-# the global route's overflow lay in the pile (runs r07 and r09).
+# the global route's overflow lay just north of the pile (runs r07 and r09).
 set region_x0 [expr {$west_edge + [um $halo_x]}]
 set region_x1 [expr {$east_edge - [um $halo_x]}]
 
