@@ -36,3 +36,10 @@ name = "clk"
 modes = ["func", "bist"]
 period_ns = 13.333
 uncertainty_ns = [0.05, 0.4]
+
+# Controller outline, fixed at RTL freeze: 1:2 at 54% utilisation with both
+# macros, 839.8 x 1679.6 um
+[[goal]]
+figure = "die_area_um2"
+min = 1410000
+max = 1411000
