@@ -15,6 +15,7 @@ include flow/top.mk
 include flow/checks/gate.mk
 -include formal/model.mk
 -include signoff/scripts/checks.mk
+include flow/handoff.mk
 
 # Testbench runs on the RTL, outside the sign-off tool
 sim:
