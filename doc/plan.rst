@@ -583,19 +583,19 @@ north-west) and R180 (``u_bank3``, north-east). Every pin group then faces the
 center column at the end nearest the die center, and one set of port budgets
 holds in all four contexts.
 
-The center column is 1,000.36 um wide (1,000 um rounded up to whole met4
-tracks). Its 725 south-edge pins on met2 and met4 would fit in 400 um, but
-the column must also carry about 1,800 vertical nets where the port buses
-meet the south controllers' pin groups (see Center column below). Its logic
-is placed at a density of 0.3 with no placement region: it settles in the
-south half of the column, between the ports and the controllers' pin groups,
-at 20 to 40% in 50 um bins. Exclusive regions were used up to r07 (the port
-units, ``smem_reg_if`` and ``smem_regs`` in the south one; the scheduler,
-crossbar, BIST engine and fail capture in the center one, each sized at 15%);
-the logic piled up against their facing edges at up to 73%, and the global
-route's overflow lay just north of that pile (``runs/r09_top_routed.rst``). The channel
-between the two controllers of a column is ten rows (27.2 um), and a soft
-blockage keeps it for buffers.
+The center column is 800.72 um wide (800 um rounded up to whole met4
+tracks), sized from the vertical demand of the routed r09 top (see Center
+column below). Its 725 south-edge pins on met2 and met4 would fit in 400 um,
+but the column must also carry the vertical nets where the port buses meet
+the south controllers' pin groups. Its logic is placed at a density of 0.3
+with no placement region and settles in the south half of the column, between
+the ports and the controllers' pin groups. Exclusive regions were used up to
+r07 (the port units, ``smem_reg_if`` and ``smem_regs`` in the south one; the
+scheduler, crossbar, BIST engine and fail capture in the center one, each
+sized at 15%); the logic piled up against their facing edges at up to 73%,
+and the global route's overflow lay just north of that pile
+(``runs/r09_top_routed.rst``). The channel between the two controllers of a
+column is ten rows (27.2 um), and a soft blockage keeps it for buffers.
 
 Controllers route signals on met1 to met4 and the top on met1 to met5.
 
@@ -671,17 +671,25 @@ routing access. The column's width is set by its pins, not its cells. The
 top's 134,758 um2 of synthesised cells fill only about a tenth of the
 column's 400.52 x 3,386.4 um.
 
-The core is 2 x 839.8 + 400.52 = 2,080.12 um wide and
-2 x 1,679.6 + 27.2 = 3,386.4 um tall. The die adds 5.52 um at the east and
-west edges, 5.44 um at the north and a pin zone of 21.76 um (eight rows) at
-the south, which gives a die of 2091.16 x 3413.60 um, 7.14 mm2
-(``runs/r03_top_place.rst``). The first global route overflowed at that width
-(met2 89% used), and at 600 um it still overflowed by about 50,800 between
-y = 1,000 and 1,700 um, where the port buses meet the south controllers' pin
-groups (``runs/r07_top_column.rst``). At 760 um it overflowed by 8,080 with the
-vertical layers' tracks all given to the global router. The column is
-therefore 1,000.36 um wide and the die 2691.00 x 3413.60 um (9.19 mm2). The
-pin count no longer sets the column width.
+The first floorplan had a 400.52 um column, which gave a core of
+2 x 839.8 + 400.52 = 2,080.12 um by 2 x 1,679.6 + 27.2 = 3,386.4 um. The die
+adds 5.52 um at the east and west edges, 5.44 um at the north and a pin zone
+of 21.76 um (eight rows) at the south. The first global route overflowed at
+that width (met2 89% used), and at 600 um it still overflowed by about 50,800
+between y = 1,000 and 1,700 um, where the port buses meet the south
+controllers' pin groups (``runs/r07_top_column.rst``). With the placement
+regions of those runs, 760 um left 8,080 overflows, and the column went to
+1,000 um. The pin count no longer sets the column width.
+
+Without regions, the routed r09 top's worst horizontal cut across the column
+(y = 1,550 um) crosses 1,283 vertical wires, with at most 958 on met2 and 384
+on met4 at any cut. After the global router's layer adjustments (met2 0.3,
+met4 0.1), a column W um wide offers W (0.7 / 0.46 + 0.9 / 0.92) = 2.5 W
+vertical tracks. We keep the worst cut at two thirds of them, which needs
+W >= 770 um, and take 800 um. At 800 and at 1,000 um the global route ended
+with no overflow, with 3.85 and 3.99 m of wire, and setup at ss after
+placement repair was +0.337 and +0.285 ns (``runs/r11_top_closure.rst``).
+The die is 2,491.36 x 3,413.60 um (8.50 mm2, against 9.19 mm2 at 1,000 um).
 
 Queue depth and cell counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -30,8 +30,9 @@ TOP_PLACED_VIEWS := $(TOP_BUILD)/views/smem_bank.lef \
 # Every own stage reads these through setup.tcl
 TOP_SETUP := flow/smem/setup.tcl constraints/smem.sdc
 
+TOP_BANK_CLOCK := $(TOP_BUILD)/bank/smem_bank_clock.tsv
 TOP_RUN = env TMPDIR=/tmp \
-    TOP_ROOT=$(TOP_ROOT) TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) \
+    TOP_ROOT=$(TOP_ROOT) TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_BANK_CLOCK=$(TOP_BANK_CLOCK) \
     TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_VIEWS=$(TOP_BANK_VIEWS) \
     PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
     /usr/bin/time -f "%C: %e s elapsed, %M KB peak" \
@@ -105,19 +106,31 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb \
 	    -rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	        $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(TOP_BANK_LEF)"
 
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(call stamp,top_cts,$(TOP_SETUP) flow/smem/cts.tcl)
+# Mean clock arrival at the controller's registers, which its budgets count from
+$(TOP_BANK_CLOCK): $(TOP_BANK_ODB) $(foreach corner,$(TOP_CORNERS),$(TOP_BANK_VIEWS)/smem_bank_$(corner).lib) \
+	    $(call stamp,top_bank_clock,flow/smem/bank_clock.tcl constraints/smem_bank.sdc)
+	mkdir -p $(dir $@) $(TOP_BUILD)/logs
+	rm -f $@
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	    env TOP_CORNER=$$corner TOP_BANK_ODB=$(TOP_BANK_ODB) $(TOP_RUN) \
+	        $(TOP_ROOT)/flow/smem/bank_clock.tcl > $(TOP_BUILD)/logs/bank_clock_$$corner.log 2>&1 \
+	        || { tail -n 15 $(TOP_BUILD)/logs/bank_clock_$$corner.log; rm -f $@; exit 1; }; \
+	done
+	cat $@
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_BANK_CLOCK) $(call stamp,top_cts,$(TOP_SETUP) flow/smem/cts.tcl flow/smem/capture_hold.tcl)
 	$(TOP_RUN) $(TOP_ROOT)/flow/smem/cts.tcl > $(TOP_BUILD)/logs/4_cts.log 2>&1; \
 	    status=$$?; tail -n 25 $(TOP_BUILD)/logs/4_cts.log; exit $$status
 
 # Global routing ends in its own database, so that congestion and timing can be
 # judged before detailed routing.
-# Antenna repair and timing repair run in sessions of their own.
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb \
-	    $(call stamp,top_grt,$(TOP_SETUP) flow/smem/global_route.tcl flow/smem/global_route_repair.tcl)
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(TOP_BANK_CLOCK) \
+	    $(call stamp,top_grt,$(TOP_SETUP) flow/smem/controller_clock.tcl flow/smem/global_route.tcl \
+	        flow/smem/capture_hold.tcl)
+	$(TOP_RUN) $(TOP_ROOT)/flow/smem/controller_clock.tcl > $(TOP_BUILD)/logs/5_1_clock.log 2>&1; \
+	    status=$$?; tail -n 25 $(TOP_BUILD)/logs/5_1_clock.log; exit $$status
 	$(TOP_RUN) $(TOP_ROOT)/flow/smem/global_route.tcl > $(TOP_BUILD)/logs/5_1_grt.log 2>&1; \
 	    status=$$?; tail -n 25 $(TOP_BUILD)/logs/5_1_grt.log; exit $$status
-	$(TOP_RUN) $(TOP_ROOT)/flow/smem/global_route_repair.tcl > $(TOP_BUILD)/logs/5_1_grt_repair.log 2>&1; \
-	    status=$$?; tail -n 25 $(TOP_BUILD)/logs/5_1_grt_repair.log; exit $$status
 
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_grt.odb $(call stamp,top_route,$(TOP_SETUP) flow/smem/route.tcl)
 	$(TOP_RUN) $(TOP_ROOT)/flow/smem/route.tcl > $(TOP_BUILD)/logs/5_route.log 2>&1; \

@@ -3,6 +3,7 @@
 source $::env(TOP_ROOT)/flow/smem/setup.tcl
 
 read_db $::env(TOP_BUILD)/3_place.odb
+file delete -force $::env(TOP_BUILD)/crossing_registers.txt
 read_constraints
 set_estimate_rc
 set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
@@ -112,40 +113,65 @@ proc branch_arrival {net} {
     return [expr {$count ? $sum / $count : 0.0}]
 }
 
-# Arrival and place of each tree net's driver
+# Arrival of each tree net's driver, and the places of its pins
 proc survey {clock} {
     set survey {}
     foreach net [tree_nets $clock] {
         set driver [$net getFirstOutput]
+        set points {}
+        foreach iterm [$net getITerms] {
+            lappend points [[$iterm getInst] getLocation]
+        }
         if {$driver eq "NULL"} {
             set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
-            lappend survey [list $net 0.0 [$box xMin] [$box yMin]]
+            lappend points [list [$box xMin] [$box yMin]]
+            lappend survey [list $net 0.0 $points]
         } else {
-            lassign [[$driver getInst] getLocation] x y
-            lappend survey [list $net [arrival [sta_pin $driver]] $x $y]
+            lappend survey [list $net [arrival [sta_pin $driver]] $points]
         }
     }
     return $survey
 }
 
-# Tree net whose arrival comes nearest the target, searched near the pin first
-proc best_net {survey pin target {radii {150 300 600 1200 5000}}} {
+# Tree net whose arrival comes nearest the target, among the nets with a pin
+# near the gate. Hung on nets up to 5 mm away, the gates put 1,066 fF on the
+# register tree's first buffer and saw 1.7 ns of slew at ss, so the search
+# ends at 300 um, where a stub of wire stays below 60 fF.
+proc best_net {survey pin target {radii {100 200 300}} {tolerance 0.1}} {
     lassign [[$pin getInst] getLocation] x y
+    set best ""
+    set best_error 1e9
+    set nearest ""
+    set nearest_distance 1e12
     foreach radius $radii {
-        set best ""
-        set best_error 1e9
         foreach entry $survey {
-            lassign $entry net net_arrival net_x net_y
-            if {(abs($net_x - $x) + abs($net_y - $y)) > $radius * $::dbu} continue
+            lassign $entry net net_arrival points
+            set distance 1e12
+            foreach point $points {
+                lassign $point px py
+                set distance [expr {min($distance, abs($px - $x) + abs($py - $y))}]
+            }
+            if {$distance < $nearest_distance} {
+                set nearest $net
+                set nearest_distance $distance
+            }
+            if {$distance > $radius * $::dbu} continue
             set error [expr {abs($net_arrival - $target)}]
             if {$error < $best_error} {
                 set best $net
                 set best_error $error
             }
         }
-        if {$best ne ""} { return $best }
+        if {$best ne "" && $best_error <= $tolerance} { return $best }
     }
-    return [lindex $survey 0 0]
+    return [expr {$best ne "" ? $best : $nearest}]
+}
+
+proc survey_arrival {survey net} {
+    foreach entry $survey {
+        if {[lindex $entry 0] eq $net} { return [lindex $entry 1] }
+    }
+    return 1e9
 }
 
 proc hang {pin net} {
@@ -179,19 +205,23 @@ estimate_parasitics -placement
 report_slack "gates hung"
 
 # Controllers
-# A controller's flops see its clock pin's arrival plus the insertion delay
-# inside it, which the bank Liberty gives as the clock pin's arcs. They are
-# held level with the top registers that launch into the controllers or
-# capture from them.
+# A controller's flops see its clock pin's arrival plus the mean arrival
+# inside it (flow/smem/bank_clock.tcl), from which its budgets count. They
+# are held level with the top registers that launch into the controllers or
+# capture from them. Up to run r09 the latest arrival of the timing view
+# (max_clock_tree_path) stood in for the mean, 1.26 ns too late at ss, so
+# the controllers' flops ran about 1.9 ns ahead of the top's.
 set bank_insertion [dict create]
-foreach corner $corners {
-    set source [open $::env(TOP_BANK_VIEWS)/smem_bank_$corner.lib]
-    set text [read $source]
-    close $source
-    if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> delay]} {
-        set delay 0.0
-    }
+set source [open $::env(TOP_BANK_CLOCK)]
+foreach line [split [string trim [read $source]] "\n"] {
+    lassign $line corner delay
     dict set bank_insertion $corner $delay
+}
+close $source
+foreach corner $corners {
+    if {![dict exists $bank_insertion $corner]} {
+        error "no controller clock arrival at $corner in $::env(TOP_BANK_CLOCK)"
+    }
 }
 puts "trees: controller insertion delay $bank_insertion"
 
@@ -226,6 +256,7 @@ proc crossing_registers {banks} {
             } elseif {$direction eq "forward" && [$iterm isInputSignal]} {
                 if {[is_register $inst]} {
                     dict set found [$inst getName] $inst
+                    dict set ::capture_names [$inst getName] 1
                     continue
                 }
                 foreach output [$inst getITerms] {
@@ -249,6 +280,7 @@ proc mean_arrival {pins corner} {
     return [expr {[llength $pins] ? $sum / [llength $pins] : 0.0}]
 }
 
+set capture_names [dict create]
 set crossing_registers [crossing_registers $banks]
 set crossing_pins [lmap inst $crossing_registers {get_pins [$inst getName]/CLK}]
 set register_pins [lmap inst [$block getInsts] {
@@ -317,6 +349,19 @@ while {[llength [$root getITerms]] == 1} {
     set root $next
 }
 
+# Root buffer
+# Where the tree builder drives its first level from the port net itself, a
+# root buffer at the die center takes the port net's loads, so that the
+# controllers hang near their pin groups and not on the wire from the pin.
+if {[llength [$root getBTerms]]} {
+    set root_loads [lmap iterm [$root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set root_buffer [insert_cell $root_loads sky130_fd_sc_hd__clkbuf_16 clk_root]
+    set die [$block getDieArea]
+    $root_buffer setLocation [expr {([$die xMin] + [$die xMax]) / 2}] [expr {([$die yMin] + [$die yMax]) / 2}]
+    set root [[$root_buffer findITerm X] getNet]
+    puts "trees: root buffer clk_root at the die center"
+}
+
 # Each controller gets a clock buffer of its own beside its pin, since the
 # view of the placed bank gave that pin 0.84 pF.
 set bank_buffers [dict create]
@@ -331,9 +376,20 @@ report_slack "controllers hung"
 report_balance "controllers hung"
 
 # Delay for the early side
-# A controller whose flops run early gets a delay cell in front of its clock
-# pin. When the controllers run late, the top's registers get one on every
-# root branch that leads to no controller.
+# A controller whose flops run early gets delay cells in front of its clock
+# pin. When the controllers run late, the top's registers get them on every
+# root branch that leads to no controller. Each round takes the largest cell
+# that fits the offset, so the offset shrinks without changing sign by more
+# than the tolerance. With one cell size (0.85 ns at ss) against a 0.15 ns
+# tolerance, the sides took turns for twelve rounds, and both ends of the tree
+# grew by about 5 ns (run r09).
+set tolerance 0.15
+set delay_cells [dict create \
+    sky130_fd_sc_hd__clkdlybuf4s50_1 0.85 \
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.60 \
+    sky130_fd_sc_hd__clkdlybuf4s15_1 0.45 \
+    sky130_fd_sc_hd__clkbuf_2 0.25]
+
 proc reaches_bank {iterm} {
     set pending [list $iterm]
     while {[llength $pending]} {
@@ -353,36 +409,50 @@ proc reaches_bank {iterm} {
     return 0
 }
 
-set tolerance 0.15
-for {set round 1} {$round <= 12} {incr round} {
-    set crossing [mean_arrival $crossing_pins ss_100C_1v60]
-    set late {}
-    set early {}
-    foreach entry $banks {
-        set pin [lindex $entry 0]
-        set offset [expr {[arrival [sta_pin $pin]] + [dict get $bank_insertion ss_100C_1v60] - $crossing}]
-        if {$offset > $tolerance} { lappend late $pin }
-        if {$offset < -$tolerance} { lappend early $pin }
+proc bank_offset {} {
+    set crossing [mean_arrival $::crossing_pins ss_100C_1v60]
+    set sum 0.0
+    foreach entry $::banks {
+        set pin [sta_pin [lindex $entry 0]]
+        set sum [expr {$sum + [arrival $pin] + [dict get $::bank_insertion ss_100C_1v60] - $crossing}]
     }
-    if {[llength $late] >= [llength $banks] / 2} {
+    return [expr {$sum / [llength $::banks]}]
+}
+
+for {set round 1} {$round <= 16} {incr round} {
+    set offset [bank_offset]
+    if {abs($offset) <= $tolerance} break
+    set cell ""
+    dict for {master delay} $delay_cells {
+        if {$delay <= abs($offset) + $tolerance} {
+            set cell $master
+            break
+        }
+    }
+    if {$cell eq ""} break
+
+    set index 0
+    if {$offset > 0} {
         set loads [lmap iterm [$root getITerms] {
             expr {[$iterm isInputSignal] && ![reaches_bank $iterm] ? $iterm : [continue]}
         }]
-        puts "balance: round $round, delay on [llength $loads] register branches of [$root getName]"
-        set index 0
+        puts [format "balance: round %d, controllers %+.3f ns, %s on %d register branches of %s" \
+            $round $offset $cell [llength $loads] [$root getName]]
         foreach load $loads {
-            insert_cell [list $load] sky130_fd_sc_hd__clkdlybuf4s50_1 balance_${round}_[incr index]
-        }
-    } elseif {[llength $early]} {
-        set index 0
-        foreach pin $early {
-            puts "balance: round $round, delay in front of [[$pin getInst] getName]/clk"
-            insert_cell [list [dict get $bank_buffers $pin]] sky130_fd_sc_hd__clkdlybuf4s50_1 balance_${round}_[incr index]
+            insert_cell [list $load] $cell balance_${round}_[incr index]
         }
     } else {
-        break
+        puts [format "balance: round %d, controllers %+.3f ns, %s in front of each controller" \
+            $round $offset $cell]
+        foreach entry $banks {
+            set pin [lindex $entry 0]
+            insert_cell [list [dict get $bank_buffers $pin]] $cell balance_${round}_[incr index]
+        }
     }
     estimate_parasitics -placement
+
+    # Measured step replaces the estimate
+    dict set delay_cells $cell [expr {abs($offset - [bank_offset])}]
     report_balance "balance round $round"
 }
 
@@ -390,12 +460,13 @@ for {set round 1} {$round <= 12} {incr round} {
 # Sign-off wants each register on a requester port within 0.5 ns of the mean
 # clock arrival of the clk registers (clock gates left out). In the first
 # routed top, 331 of 932 port registers missed it, the earliest 0.70 ns
-# before the mean. Round by round, a clock gate whose port registers arrive
-# on average more than 0.25 ns after the mean moves to the tree net that is
-# earlier by that much (after the first tree, 320 port registers behind the
-# port units' gates stood 0.75 to 1.0 ns late), and a leaf net whose port
-# registers all arrive more than 0.25 ns before the mean gets a clock buffer
-# in front of its loads.
+# before the mean. Round by round, a clock gate with port registers more than
+# 0.4 ns off the mean moves to the tree net that brings their mean nearest to
+# it, and keeps the move only if fewer of them lie outside (or as many, nearer
+# the mean). A gate tries no net twice. Gates that took turns between two
+# nets left 240 port registers late in run r09. A leaf net whose port
+# registers all arrive more than 0.25 ns before the mean then gets a clock
+# buffer in front of its loads.
 proc port_registers {} {
     set found [dict create]
     set pending {}
@@ -472,7 +543,22 @@ proc branch_port_pins {net} {
 }
 
 set window 0.25
-for {set round 1} {$round <= 6} {incr round} {
+set tried_nets [dict create]
+
+# Mean offset of a gate's port registers from the clk registers' mean, and
+# how many of them lie more than 0.4 ns off it
+proc branch_offsets {pins} {
+    set mean [mean_arrival $::clk_register_pins ss_100C_1v60]
+    set sum 0.0
+    set outside 0
+    foreach pin $pins {
+        set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+        set sum [expr {$sum + $offset}]
+        if {abs($offset) > 0.4} { incr outside }
+    }
+    return [list [expr {$sum / [llength $pins]}] $outside]
+}
+for {set round 1} {$round <= 8} {incr round} {
     set mean [mean_arrival $clk_register_pins ss_100C_1v60]
     set clk_survey [survey clk]
     set moved 0
@@ -481,13 +567,29 @@ for {set round 1} {$round <= 6} {incr round} {
         if {$clock ne "clk"} continue
         set pins [branch_port_pins [[[$pin getInst] findITerm GCLK] getNet]]
         if {![llength $pins]} continue
-        set excess [expr {[mean_arrival $pins ss_100C_1v60] - $mean}]
-        if {$excess > $window} {
-            set net [best_net $clk_survey $pin [expr {[arrival [sta_pin $pin]] - $excess}]]
-            if {$net ne [$pin getNet]} {
-                hang $pin $net
-                incr moved
-            }
+        lassign [branch_offsets $pins] excess outside
+        if {!$outside} continue
+
+        set target [expr {[arrival [sta_pin $pin]] - $excess}]
+        set gate_name [[$pin getInst] getName]
+        set tried [expr {[dict exists $tried_nets $gate_name] ? [dict get $tried_nets $gate_name] : {}}]
+        set candidates [lmap entry $clk_survey {
+            expr {[lindex $entry 0] in $tried ? [continue] : $entry}
+        }]
+        if {![llength $candidates]} continue
+        set net [best_net $candidates $pin $target]
+        if {$net eq [$pin getNet]} continue
+
+        set old_net [$pin getNet]
+        dict lappend tried_nets $gate_name $old_net $net
+        hang $pin $net
+        estimate_parasitics -placement
+        lassign [branch_offsets $pins] new_excess new_outside
+        if {$new_outside < $outside || ($new_outside == $outside && abs($new_excess) < abs($excess))} {
+            incr moved
+        } else {
+            hang $pin $old_net
+            estimate_parasitics -placement
         }
     }
     set leaves [dict create]
@@ -516,12 +618,36 @@ for {set round 1} {$round <= 6} {incr round} {
         }
     }
     if {!$delayed && !$moved} break
-    puts "ports: round $round, $moved gates moved earlier, $delayed leaf nets delayed"
+    puts "ports: round $round, $moved gates moved, $delayed leaf nets delayed"
     estimate_parasitics -placement
 }
+
+# Clock port buffer
+# The clk port drove the root buffer 880 um away, 216.5 fF against the
+# 198.7 fF limit of the buf_2 that the SDC puts on every input (run r09). A
+# buffer beside the pin takes that wire. It goes in last, because the
+# balancing above finds the root by walking single-load nets from the port.
+set port [$block findBTerm clk]
+set port_box [[lindex [$port getBPins] 0] getBBox]
+set port_loads [lmap iterm [[$port getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set port_buffer [insert_cell $port_loads sky130_fd_sc_hd__clkbuf_16 clk_port]
+set core [$block getCoreArea]
+$port_buffer setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [$core yMin]
 legalize
 
 # Repair with the trees in place
+# The port budgets count from the register nearest the mean clock arrival,
+# chosen when the SDC is read. Read only before balancing, the budgets
+# counted from a register picked on the unbalanced tree, and hold repair here
+# put 1,361 buffers on 1,622 endpoints, four delay gates on some requester
+# inputs (run r09).
+set listing [open $::env(TOP_BUILD)/crossing_registers.txt w]
+foreach inst $crossing_registers {
+    puts $listing "[$inst getName] [expr {[dict exists $capture_names [$inst getName]] ? "capture" : "launch"}]"
+}
+close $listing
+read_constraints
+source $::env(TOP_ROOT)/flow/smem/capture_hold.tcl
 estimate_parasitics -placement
 report_slack "after balancing"
 repair_design -slew_margin 20 -cap_margin 20

@@ -55,10 +55,14 @@ set row_height [$site getHeight]
 # regions, it still overflowed by 50,800, between y = 1,000 and 1,700 um where
 # the port buses meet the south controllers' pin groups, about 17% more
 # vertical demand than the column held. At 760 um, with the vertical layers'
-# tracks all given to the global router, 8,080 overflows were left there, so
-# the column is 1,000 um now.
+# tracks all given to the global router, 8,080 overflows were left there, and
+# the column went to 1,000 um. Without regions (run r09) the routed top's
+# worst horizontal cut across the column, at y = 1,550 um, crosses 1,283
+# vertical wires (958 at most on met2, 384 on met4). At W um the global route
+# offers W (0.7 / 0.46 + 0.9 / 0.92) = 2.5 W vertical tracks after the layer
+# adjustments, and we keep that cut at two thirds of them, so W >= 770 um.
 # The south margin is the pin zone, kept free of rows and power straps.
-set column_width [snap_up [um 1000.0] [um 0.92]]
+set column_width [snap_up [um 800.0] [um 0.92]]
 set channel_target [expr {10 * $row_height}]
 set margin_x [um 5.52]
 set margin_north [expr {2 * $row_height}]

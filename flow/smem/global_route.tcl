@@ -1,10 +1,11 @@
-# Global routing of the top level smem and its first antenna repair
+# Global routing of the top level smem, with timing and antenna repair
 
 source $::env(TOP_ROOT)/flow/smem/setup.tcl
 
-read_db $::env(TOP_BUILD)/4_cts.odb
+read_db $::env(TOP_BUILD)/5_1_clock.odb
 set ::clock_tree_built 1
 read_constraints
+source $::env(TOP_ROOT)/flow/smem/capture_hold.tcl
 set_estimate_rc
 set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -33,17 +34,37 @@ global_route -congestion_iterations 30 \
 estimate_parasitics -global_routing
 report_slack "global route"
 
-# Antennas
-# Diodes go in here, ahead of timing repair, which then sees their load.
-# Repaired the other way round (five rounds at a margin of 30%), the global
-# route took 17,976 diodes, still broke the rule on 293 nets, and left 785
-# pins over the slew limit, up to 2.38 ns on nets with a dozen diodes. Repair
-# in the session that placed the diodes stopped with EST-0104, even after a
-# new global route, so it runs in a session of its own
-# (global_route_repair.tcl), which routes the design again and repairs the
-# antennas of that route once more. The controllers' pins carry the antenna
-# values of the cells behind them (flow/smem/bank_lef.py).
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 10
+
+# Repair on the routed estimate
+# Slew is repaired with half the limit to spare, for the diodes that follow.
+# At a margin of 20%, 16 diodes on controller outputs and long broadcast nets
+# stood over the limit after them, and repair after diode insertion stops
+# with EST-0104 in this session.
+global_route -start_incremental
+repair_design -slew_margin 50 -cap_margin 20
+repair_timing -setup -setup_margin 0.1 -max_passes 10
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_congestion_repair.rpt
 global_connect
+estimate_parasitics -global_routing
+report_slack "after repair"
+
+# Antennas
+# The detailed router follows this route, so its antennas are repaired here,
+# where the repair can also lift a wire to the layer above (a jumper). Up to
+# run r09 diodes went in first, in a session of their own, and a new global
+# route and timing repair followed. Every new route broke the rule on other
+# nets, and after three diode rounds and one more after detailed routing
+# the top carried 10,817 diodes, up to 45 on a net, and 153 diodes stood
+# over the slew limit. With the controller inputs buffered (place.tcl) one
+# repair of the final route is left.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10
+global_connect
+check_antennas -report_file $reports/5_1_antennas.rpt
+estimate_parasitics -global_routing
+report_slack "after antenna repair"
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_global_electrical.rpt
 check_placement -verbose
-save_stage 5_1_antennas
+save_stage 5_1_grt

@@ -27,8 +27,67 @@ source $::env(TOP_ROOT)/flow/smem/scan_stitch.tcl
 # Repair reads placement parasitics: without them it fell back on wire load
 # models, found 7 slew violations, and left 11,770 pins over the limit.
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+
+# Controller pin buffers
+# Every controller input ends on a 0.126 um2 gate (a delay cell of its hold
+# repair), so a met3 run of more than about 230 um into it breaks the antenna
+# ratio even with a diode, and one diode is all that the repair adds. In
+# run r09, 74 of 99 antenna nets ended so. A buf_8 beside each input takes
+# the pin, and the long run ends on its 0.74 um2 gate, which allows about
+# 1,200 um. The controller's outputs drove up to 1.3 mm of wire from the
+# north pair to the logic in the south half at 2.4 to 2.6 ns of slew, which
+# repair left alone, so each output gets a buf_8 beside its pin too. The
+# buffers are not marked dont_touch, since repair then stops on every net
+# that ends on them (RSZ-3006), and global_connect skips them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pin_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+set pin_buffers 0
+foreach bank [$block getInsts] {
+    if {[[$bank getMaster] getName] ne "smem_bank"} continue
+    set box [$bank getBBox]
+    foreach iterm [$bank getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[$iterm isInputSignal]} {
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && [string match *__conb_* [[[$driver getInst] getMaster] getName]]} continue
+        } elseif {[llength [$net getITerms]] < 2 && ![llength [$net getBTerms]]} {
+            continue
+        }
+
+        set name [$bank getName]_pin_[incr pin_buffers]
+        set buffer [odb::dbInst_create $block $pin_buffer_master $name]
+        set pin_net [odb::dbNet_create $block ${name}_net]
+        $iterm disconnect
+        if {[$iterm isInputSignal]} {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $pin_net
+        } else {
+            [$buffer findITerm A] connect $pin_net
+            [$buffer findITerm X] connect $net
+        }
+        $iterm connect $pin_net
+
+        set pin_box [$iterm getBBox]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - [$pin_buffer_master getHeight] / 2}]
+        if {[$pin_box xMax] - [$box xMin] > [$box xMax] - [$pin_box xMin]} {
+            set x [expr {[$box xMax] + round(2 * $dbu)}]
+        } else {
+            set x [expr {[$box xMin] - round(2 * $dbu) - [$pin_buffer_master getWidth]}]
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+}
+puts "controller pins: $pin_buffers buffers"
+global_connect
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+# Nets longer than 1 mm get repeaters, so that the broadcast nets to the
+# four controllers (test bus, lane data) don't run over a millimetre on one
+# driver.
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 1000
 
 # Legal placement
 save_stage 3_1_global
