@@ -96,21 +96,33 @@ targets-fault:
 		--extra-sdc $(CHECKS)/faults/clock_slew.sdc --work $(CHECKS)/faults/targets,$(CHECKS)/faults/targets.log,clock-pin slew .*pins over.*FAIL)
 
 # Flat timing across both levels
+# Without FLAT_TOP_DB and FLAT_BANK_DB the script takes the final databases in
+# build/, or the placed ones before routing
+FLAT_TOP_DB ?=
+FLAT_BANK_DB ?=
+FLAT_VIEWS ?= build/bank/views
+FLAT_JOBS ?= 2
+FLAT_LABEL ?=
+FLAT_INPUTS = $(if $(FLAT_TOP_DB),--top-db $(FLAT_TOP_DB)) $(if $(FLAT_BANK_DB),--bank-db $(FLAT_BANK_DB)) \
+	--views $(FLAT_VIEWS) --jobs $(FLAT_JOBS)
+
 flat-timing:
-	$(FLAT_TIME) python3 $(CHECK_SCRIPTS)/flat_timing.py --work $(CHECKS)/flat --report $(CHECKS)/flat_timing.rpt
+	$(FLAT_TIME) python3 $(CHECK_SCRIPTS)/flat_timing.py $(FLAT_INPUTS) --work $(CHECKS)/flat \
+		$(if $(FLAT_LABEL),--label "$(FLAT_LABEL)") --report $(CHECKS)/flat_timing.rpt
 
 # Half of the bank's nets without parasitics
 flat-timing-fault:
 	mkdir -p $(CHECKS)/faults/bank_spef
-	$(FLAT_TIME) python3 $(CHECK_SCRIPTS)/flat_timing.py --export-only --work $(CHECKS)/faults/flat
+	$(FLAT_TIME) python3 $(CHECK_SCRIPTS)/flat_timing.py $(FLAT_INPUTS) --export-only --work $(CHECKS)/faults/flat
 	for corner in ss_100C_1v60 ff_n40C_1v95; do \
 		python3 $(CHECK_SCRIPTS)/cut_spef.py $(CHECKS)/faults/flat/smem_bank/$$corner.spef \
 			$(CHECKS)/faults/bank_spef/$$corner.spef; \
 	done
 	$(call expect_failure,$(FLAT_TIME) python3 $(CHECK_SCRIPTS)/flat_timing.py --modes func --ideal-clocks \
+		--views $(FLAT_VIEWS) --jobs $(FLAT_JOBS) \
 		--bank-netlist $(CHECKS)/faults/flat/smem_bank.v --bank-spef-dir $(CHECKS)/faults/bank_spef \
 		--top-netlist $(CHECKS)/faults/flat/smem.v --top-spef-dir $(CHECKS)/faults/flat/smem \
-		--work $(CHECKS)/faults/flat,$(CHECKS)/faults/flat_timing.log,func parasitics .*FAIL)
+		--work $(CHECKS)/faults/flat,$(CHECKS)/faults/flat_timing.log,func ss_100C_1v60 parasitics .*FAIL)
 
 # Every check runs even when an earlier one fails
 own-checks:
