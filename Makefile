@@ -5,7 +5,7 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 export PYTHON_EXE ?= /opt/eda/bin/python
 
-.PHONY: all test ci sim model pytest signoff clean
+.PHONY: all test ci sim model pytest signoff clean prove-port-head
 
 all: test
 
@@ -21,6 +21,10 @@ include flow/handoff.mk
 sim:
 	bash tb/run_bench.sh
 
+# Proof that the surviving top mutant leaves the port unit's outputs alone
+prove-port-head:
+	bash tb/prove_port_head.sh build/formal/port_head
+
 # Reference model tests
 pytest:
 	python3 -m pytest -q tests
@@ -30,7 +34,7 @@ test ci:
 	bash .ci/checks.sh
 
 # Release sign-off, outside CI: both levels to GDS, the sign-off command on
-# each, then the project's own checks. The top is a make of its own, so that
+# each, the project's own checks, then the hand-off views. The top is a make of its own, so that
 # it reads the controller's final views, which don't exist when this one starts.
 signoff:
 	$(MAKE) bank
@@ -39,6 +43,7 @@ signoff:
 	signoff run signoff/smem_bank.toml -j 8 || status=1; \
 	signoff run signoff/smem.toml -j 8 || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 clean:

@@ -9,7 +9,7 @@ found while the design was integrated and laid out.
 
 Testbench runs are named by their ``test=`` argument. ``tb/run_bench.sh``
 builds ``tb/smem_tb.sv`` with its tests in ``tb/smem_tb_tests.svh`` and runs
-all twelve, and all of them pass. The Murphi models of the scheduler and the
+all eighteen of both benches, and all of them pass. The Murphi models of the scheduler and the
 BIST ownership exchange are ``formal/scheduler.m`` and
 ``formal/bist_ownership.m``. The floorplan checker (``check-floorplan``) and
 the scan shift simulation (``scan-sim``) are in signoff/scripts/, and the
@@ -72,7 +72,7 @@ First review
      - Each port issues its oldest unissued request only, so a port's
        responses keep request order. The 8-cycle latency is stated for a
        request whose port has nothing waiting.
-     - ``test=contention`` with this pattern, which checks order and a bound
+     - ``test=fairness`` with this pattern, which checks order and a bound
        on the write's latency, ``test=latency`` and ``formal/scheduler.m``
    * - R5
      - In the cycle the scheduler first sees ``test_req[b]``, b's queues are
@@ -94,8 +94,8 @@ First review
        is timed in ``func`` and ``bist``, each leg in one mode, and the
        select path is covered by an idle macro cycle on each side of an
        ownership change.
-     - The idle-cycle assertion in ``smem_bank`` during every testbench run
-       and ``test=bist_traffic``, the stage gate's check that every mode's
+     - The idle-cycle assertion in ``smem_bank`` during every testbench run,
+       the macro model's idle check in the bank bench, ``test=bist_traffic``, the stage gate's check that every mode's
        constraints match, and sign-off timing of ``func`` and ``bist``
        (planned, placement estimates in ``runs/r02_bank_place.rst``)
    * - R7

@@ -151,7 +151,9 @@ the request's ``req_id`` on ``rsp_id``. A read returns the word on
 must take every response, because the channel has no ready.
 
 The responses of one port return in that port's request order, over all
-banks. Two ports have no order between them.
+banks. Two ports have no order between them. The id is returned as given and
+the block does not use it, so a requester may reuse an id while an earlier
+request with that id is still outstanding.
 
 In every cycle in which ``rsp_valid`` is 0, ``rsp_id`` and ``rsp_rdata`` are 0.
 This holds from the first ``clk`` edge at which the core is in reset, so
@@ -236,9 +238,16 @@ above (response sample edge minus 7).
    * - A write and a read of the same address issue in the same cycle (the
        write on the SRAM's RW port, the read on its R port)
      - The read returns the new (written) data. Both responses are sampled
-       at the same edge.
+       at the same edge. A write and a read transferred together from two
+       ports issue together when neither port has an older request waiting
+       and no third port claims the bank, because one write and one read fit
+       the bank's two slots.
    * - Two reads of the same address issue in the same cycle
-     - Both return the stored word.
+     - Both return the stored word, one read from each SRAM port. Under the
+       same conditions two reads transferred together issue together.
+   * - A read issues before a write of its address from another port
+     - The read returns the old data, even when the write was transferred
+       first but waited for its bank slot.
    * - A port writes an address and then reads it
      - The read returns the new data. One port issues at most one request
        per cycle and always in its request order, so the write issues first.
@@ -266,8 +275,9 @@ above (response sample edge minus 7).
    * - A request for a bank that BIST has requested or owns
      - The request stays in its port until BIST releases the bank, and that
        port's later requests wait behind it. Requests that were already
-       queued at that bank when BIST asked for it are done first. Other
-       ports and other banks are not affected.
+       queued at that bank when BIST asked for it are done first, with
+       normal responses. Other ports, and requests for banks outside
+       ``BANKS``, are not affected.
    * - A read of a bank after a BIST run has tested it
      - The contents of every tested bank are undefined after the run,
        until they are written again.
@@ -429,8 +439,8 @@ here when ``rst_n`` is asserted, and ``rst_reg_n`` alone leaves it unchanged.
    * - [15:0]
      - ``CYCLES``
      - ``clk`` cycles of the last run, from the cycle ``START`` takes effect
-       to the cycle ``DONE`` is set. Saturates at 0xFFFF. Reads 0 after a
-       run with ``BANKS`` = 0.
+       to the cycle ``DONE`` is set. It counts up while ``BUSY`` is 1 and
+       saturates at 0xFFFF. Reads 0 after a run with ``BANKS`` = 0.
 
 .. list-table:: ``MARCH_ELEMENTn``
    :header-rows: 1
@@ -631,6 +641,37 @@ passes over SRAM 1. After the run the registers read as follows.
    * - ``FAIL_LOG3``
      - 0x80090993
      - SRAM 1, R port, row 100, lane 0, bank 2, element 4
+
+Register accesses during a run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register port stays usable while ``BUSY`` is 1. An access is done in a
+single ``clk`` cycle in the core, so it sees the run either before or after
+any change of that cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Access while ``BUSY`` is 1
+     - Outcome
+   * - Read of ``ID``, ``BIST_CTRL``, ``BIST_BACKGROUND`` or
+       ``MARCH_ELEMENTn``
+     - The stored value, which the run does not change
+   * - Read of ``BIST_STATUS`` or ``FAIL_LOGn``
+     - The failures found so far, as described under Fail log
+   * - Read of ``BIST_CYCLES``
+     - The cycles of the run so far
+   * - Write to ``BIST_CTRL`` (``START`` included), ``BIST_BACKGROUND`` or
+       ``MARCH_ELEMENTn``
+     - Ignored. The access is acknowledged as usual and ``reg_rdata``
+       returns the unchanged value. A second ``START`` neither restarts the
+       run nor changes its banks.
+   * - An access done in the cycle in which the run ends
+     - The order between the access and the end of the run is free. A read
+       of ``BIST_STATUS`` shows ``BUSY`` or ``DONE``, and a write to a
+       set-up register or ``START`` is either ignored or done. The master
+       can read ``BIST_STATUS`` and the written register to find out which.
 
 Resets
 ------

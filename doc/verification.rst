@@ -18,21 +18,244 @@ Testbenches
      - Runs
    * - ``smem_tb`` (top)
      - workload, latency, contention, fairness, same_row, regs, march, march_fault,
-       bist_traffic, reset_core, reset_reg, reset_both. Every response is checked against a
-       scoreboard, and a cycle model of the scheduling rules predicts the issue edge of every
-       request.
+       bist_traffic, reset_core, reset_reg and reset_both in the sign-off runs, and in
+       ``make sim`` also meet, reset_transfer and a second reset_both from random state. Every
+       response is checked against a scoreboard, and a cycle model of the scheduling rules
+       predicts the issue edge of every request.
    * - ``smem_bank_tb`` (controller)
      - traffic, bist, reset. The bench acts as scheduler and BIST engine and checks every
        controller output in every cycle.
 
-``tb/run_bench.sh`` (``make sim``) builds both in Verilator and runs all fifteen in about 4 s of
-simulation. The macro model ``tb/sram_model.sv`` drives the inverse of the word until 3 ns after
-the falling edge, so a capture at the wrong time shows, and it plants stuck-at bits from
-plusargs.
+The sign-off command takes the top bench's runs from ``design.json``, which holds twelve, the
+most that the command allows for one bench. The three runs that came later therefore run only in
+``make sim``. ``tb/run_bench.sh`` (``make sim``) builds both benches in Verilator and runs all
+eighteen in about 7 s of simulation, after a build of about five minutes.
 
-Results at the last sign-off runs: lines 100% and branches 98% at the controller, mutants 29 of
-30 and 18 of 20 (controller) and 30 of 30 and 20 of 20 (top), all 24 gate-level runs of the
-controller pass on its synthesised and final netlists.
+The macro model ``tb/sram_model.sv`` drives the inverse of the word until 3 ns after the falling
+edge, so a capture at the wrong time shows, and it plants stuck-at bits from plusargs. It also
+checks the selects of each bank's two macros half a cycle after every edge. A functional access
+covers the whole 64-bit word, so both macros must see the same selects, unless exactly one port
+of one macro is selected, which is a BIST operation. Any other pattern selects a port that no
+access asked for, for example an R port left on during a write. The bank bench also tells the
+model at which edge ``bist_own_q`` changes, and the model then requires both macros to be idle at
+that edge and the next one, as section "BIST ownership" of the implementation plan requires. The benches
+switch these checks on through the package ``sram_model_pkg`` once their reset has acted, and a
+failed check stops the run with ``$error``. The package is declared in the model file, which must
+therefore be compiled before the benches.
+
+Required cases
+--------------
+
+The results are those of the last ``make sim`` run (all eighteen runs passed) unless the row names
+another run. A row that names a run we did not repeat says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Case
+     - Test
+     - Last result
+   * - ``rst_n`` alone in mid-traffic
+     - ``test=reset_core`` (pulses of 200 and 700 ns while every port streams, a reset after a
+       failing run and one in mid-run), ``test=reset_transfer``
+     - pass
+   * - ``rst_reg_n`` alone in mid-traffic
+     - ``test=reset_reg`` (36 resets during register accesses while every port streams),
+       ``test=reset_transfer``
+     - pass
+   * - An access in the first cycle after ``rst_n``
+     - ``test=reset_core`` and ``test=reset_transfer``: every port offers in every cycle and must
+       transfer at the first edge with ``req_ready`` high, and the interrupted register access
+       restarts by itself
+     - pass
+   * - An access in the first cycle after ``rst_reg_n``
+     - ``test=reset_reg`` and ``test=reset_transfer``: a register read starts at the first
+       ``clk_reg`` edge after the release, while the ports run on
+     - pass
+   * - An access in the first cycle after both resets
+     - ``test=reset_transfer`` (both ports and register port), ``test=reset_both``
+     - pass
+   * - Each reset alone at its minimum length (200 ns)
+     - ``test=reset_core``, ``test=reset_reg``, ``test=reset_transfer``
+     - pass
+   * - Both resets together at the minimum length
+     - ``test=reset_both`` (28 pulses across a register write), ``test=reset_transfer``
+     - pass
+   * - Resets from a random start state
+     - ``test=reset_both +seed=15 +verilator+rand+reset+2``, which starts every flop and memory
+       from random values and drives random pins before the first reset. The sign-off gate-level
+       runs repeat every sign-off run from three random starts and from all ones on both
+       netlists of each level.
+     - pass (RTL and gate level)
+   * - Each reset in each cycle of a ``clk``/``clk_reg`` transfer
+     - ``test=reset_transfer``: ``rst_n`` alone, ``rst_reg_n`` alone and both, each for 200 ns,
+       starting in each of 40 successive ``clk`` cycles after ``reg_req`` rises, so across the
+       request crossing, the access, the acknowledge crossing and the fall of ``reg_ack``, for a
+       read and for a write (240 resets). ``test=reset_core``, ``test=reset_reg`` and
+       ``test=reset_both`` hit the same handshake at ``clk_reg`` steps.
+     - pass
+   * - Fixed latency on every bank
+     - ``test=latency``: every bank, lone reads (R port), two reads (both ports) and a write with
+       a read
+     - pass, ``FIGURE read_latency_cycles 8``, ``FIGURE read_latency_spread_cycles 0``
+   * - March within 24,576 cycles
+     - ``test=march`` (March C- over all banks, from ``BIST_CYCLES``)
+     - pass, ``FIGURE march_cycles 20488``
+   * - Sustained workload
+     - ``test=workload``, four ports on four banks for 2,500 measured cycles. The sign-off power
+       check takes its activity from this run.
+     - pass, ``FIGURE accesses_per_cycle 4.00``; power not run here
+   * - Scan shift through every chain
+     - ``make scan-sim``, ``make scan-sim-top``
+     - see Own checks, last run (not repeated here)
+   * - Four-state reset simulation
+     - ``make xcheck``
+     - see Own checks, last run (not repeated here)
+   * - Write and read of one word in one cycle
+     - ``test=same_row`` (every bank, every pair of ports), ``smem_bank_tb +test=traffic``
+     - pass
+   * - Two reads of one word in one cycle
+     - ``test=meet`` (every bank, every pair of ports, both sampled at exactly 8 cycles)
+     - pass
+   * - One write and two reads of one word in one cycle
+     - ``test=same_row``
+     - pass
+   * - Two writes of one word in one cycle, then reads
+     - ``test=same_row`` (the read must return the write with the later acknowledge)
+     - pass
+   * - Read after write on one port, and on another port a cycle later
+     - ``test=same_row``
+     - pass
+   * - A read that issues before another port's write of its word
+     - ``test=contention`` (16 rows shared by four ports, the reference memory applies accesses
+       in issue order)
+     - pass
+   * - More than two accesses or two writes at one bank, full queues
+     - ``test=contention`` (with a latency bound), ``test=fairness``
+     - pass
+   * - A port's requests to several banks keep their order
+     - ``test=fairness``, and the order check of every response
+     - pass
+   * - Requests for a bank that BIST requests or owns
+     - ``test=bist_traffic`` (all banks, then banks 0 and 2 while two ports keep to banks 1 and 3)
+     - pass
+   * - Register accesses during a BIST run
+     - ``test=meet`` (``ID`` and ``BIST_CYCLES`` read while busy, the first fail record read
+       while ``BUSY`` is 1, ``START`` and a set-up write ignored), ``test=regs``
+     - pass
+   * - A register access in the cycle in which a run ends
+     - none. The outcome is free, and no test aims at that cycle.
+     - missing
+   * - R1, R8, R9, R10, R12, I2, I3 (layout, grid, budgets)
+     - the checks that the design review names for each (floorplan checker, ``scan-sim``,
+       sign-off layout and timing checks, run records)
+     - not a testbench case, not repeated here
+   * - R2 Resets toggle during scan shift
+     - ``make scan-sim``, ``make scan-sim-top``
+     - see Own checks, last run
+   * - R3 Test bus fields
+     - ``test=march``, ``test=march_fault`` (every field of each stored record)
+     - pass
+   * - R4 Direct issue starves a queued request
+     - ``test=fairness`` (order and a bound on the write's latency), ``test=latency``
+     - pass
+   * - R5 BIST grant and a direct issue in one cycle
+     - ``test=bist_traffic``
+     - pass
+   * - R6 ``bist_own`` transfer and the idle macro cycles
+     - the RTL assertion in every run, the model's idle check in ``smem_bank_tb +test=bist`` and
+       ``+test=reset``, ``test=bist_traffic``
+     - pass
+   * - R7, S4 ``reg_ack`` during a core reset
+     - ``test=reset_core``, ``test=reset_transfer``, ``test=reset_both``
+     - pass
+   * - R11 Port rule with one issue bit per lane
+     - ``test=latency``, ``test=same_row``, ``test=contention`` (the response lane of every reply)
+     - pass
+   * - S1 Core reset in mid-traffic
+     - ``test=reset_core``, ``smem_bank_tb +test=reset``
+     - pass
+   * - S2 Round-robin pointer with one write slot
+     - ``test=fairness``
+     - pass
+   * - S3 Register-port reset during a write
+     - ``test=reset_reg``, ``test=reset_transfer``
+     - pass
+   * - I1 Grant in the cycle after a queued issue
+     - the RTL assertion in every top run, ``test=bist_traffic``
+     - pass
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic at each
+level. We ran ``signoff run signoff/smem_bank.toml -j 2 --only lock,design,bench,coverage,mutants``
+and the same for ``signoff/smem.toml``, before and after the macro model's select checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Before
+     - After
+     - Own bench alone, after
+   * - ``smem_bank``
+     - 29 of 30, 18 of 20
+     - 30 of 30, 20 of 20
+     - 93.3%, 95.0%
+   * - ``smem``
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+     - 100%, 95.0%
+
+The same runs covered 100% of lines and 100% of branches at the controller (98% of branches by
+the top bench alone) and 100% of lines and 97.8% of branches at the top. With the new
+model, ``signoff run ... -j 2 --only gatesim`` passed at both levels (``PASS  gatesim      24 of
+24 items passed`` each): the twelve sign-off runs of the top bench on the synthesised and final
+netlists of the controller and of the top, each from three random starts and from all ones.
+
+At the controller, the run before printed::
+
+   note: survivor 14 (all): rtl/smem_bank_bist.sv:96: 'op_valid && op_macro == 1'(macro) && !op_write && op_port' stuck at 1 in '!(op_valid && op_macro == 1'(macro) && !op_write && op_port)', in the logic of u_bist.r_select_n
+   note: survivor 94 (control): rtl/smem_bank.sv:176: u_read.macro_r_select_n[0] stuck at 0
+   note: survivor 99 (control): rtl/smem_bank_bist.sv:95: u_bist.op_port stuck at 0 in '!op_port', in the logic of u_bist.rw_select_n
+
+Each only adds macro reads, whose data lands in capture registers that no output reads under
+the test-bus protocol, so no response or fail record changed. The model's select check now
+stops all three in the top bench: mutant 94 in ``test=same_row`` and mutants 14 and 99 in
+``test=reset_reg``, each with a line such as::
+
+   %Error: sram_model.sv:232: Assertion failed in smem_tb.dut.u_bank0.u_sram1.u_macro.unnamedblk11: smem_tb.dut.u_bank0: macro 0 RW write, R read, macro 1 RW write, R idle in one cycle
+
+The run after gave ``30 of 30 caught`` and ``20 of 20 caught``. Mutants 10, 18 and 100, in the
+reset of the response valid bits in ``smem_bank_read``, are caught only by the bank bench, which
+is why the own-bench figures are lower.
+
+At the top, both runs printed::
+
+   note: survivor 109 (control): rtl/smem_port.sv:77: 'count == 2'd2' stuck at 1, in the logic of g_port[1].u_port.head_load
+
+This mutant stays a survivor, and we hold that no stimulus at the ports can expose it. With it, the
+head register also loads when the port's only entry leaves and no request is accepted in that
+cycle (``count`` 1, ``head_pop``, no accept). ``count`` is 0 after that edge, so ``head_valid``
+is 0 and the loaded value is not a request. The next accepted request finds ``count`` at 0 and
+loads the head again, as it does without the mutant, so in every cycle with ``head_valid`` at 1
+both versions hold the same request. ``count``, ``req_ready`` and the response register do not
+depend on the head load. The scheduler reads the head fields only through ``head_pop``,
+``cand_valid`` and ``push``, which all need ``head_valid``, and the response tags that carry
+``cand_bank`` and ``on_read_lane`` are used only where the issue bit is set. The only effect is
+one more clock pulse through the head register's gate. The command's own proof did not decide
+the mutant within its time.
+
+``tb/prove_port_head.sh`` proves the port half of this with SymbiYosys (``abc pdr``, about 20 s).
+It drives ``rtl/smem_port.sv`` and a copy with the mutation from the same free inputs, with a pop
+only of a valid head, and proves that after the first reset edge both give the same ``req_ready``,
+responses and ``head_valid`` in every cycle, and the same head fields whenever ``head_valid`` is 1.
+As a check of the harness, a copy whose head loads on every accept fails it at step 11. That the
+scheduler reads the head fields only while ``head_valid`` is 1 rests on the reading of
+``rtl/smem_sched.sv`` above, not on the proof.
 
 Own checks, last run
 --------------------
@@ -70,41 +293,87 @@ has a fault target (``make own-faults``) that feeds it a bad input.
    * - ``flat-timing``
      - fail
      - both final netlists, the routed wires extracted with the kit's maximum rules (ss) and
-       minimum rules (ff), every loaded driver annotated. Setup passes in every mode (+0.275 ns at
-       ss in func), and every path across the partition boundary passes (worst hold out of a
-       controller +0.067 ns at ff). Hold fails at the top's requester inputs by 0.585 ns at ss and
-       0.408 ns at ff, into port registers that the tree reaches late (the cause of the port-skew
-       miss in ``signoff/pending``); the flat mean clock arrival that the input budgets count from
-       also takes in the controllers' registers (9.35 ns at ss against 11.44 ns for the top's
-       registers alone).
+       minimum rules (ff), every loaded driver annotated, one session per mode and corner. Setup
+       and hold pass in every mode at both corners (worst setup +0.029 ns at ss at
+       ``cpu0_req_wdata[47]``, worst hold +0.031 ns at ff from ``u_bank0`` to ``scan_out[2]``),
+       and so does every path across the partition boundary. The check fails on the
+       controller's budgets, which every placed context exceeds by about the same amount. At ss
+       the chain input ``scan_in`` takes up to 8.82 ns of the 8.0 ns input budget in func and
+       bist, and at ff the top needs each output held 0.48 to 0.74 ns past the controller's
+       reference edge, where the budget allows 0 ns. The controllers' registers are clocked
+       about 1.9 ns (ss) and 0.8 ns (ff) ahead of the top's (mean clock arrival 9.54 to 9.62 ns
+       against 11.44 ns at ss), and that offset is larger than either excess. The figures are
+       in "Controller budgets in the four contexts" of the integration notes.
 
 The first flat run on routed data read the sign-off run's SPEF files merged into one; it left
 55,743 drivers unannotated, as the extractor there escapes the slashes inside the controller's
 names. Reading them with ``read_spef -path`` per controller annotated fewer still. The script now
 extracts both levels itself with OpenRCX, whose SPEF the merge reads.
 
+The next flat run counted the top's port delays from a controller register. The helper that the
+SDC sources takes the register nearest the mean clock arrival of all the registers that it can
+see. Flat, it sees the controllers' 18,872 clock pins beside the top's 3,061, so the mean fell
+from 11.44 ns to 9.84 ns at ss, and the reference became a capture register in ``u_bank3``.
+Every input of the top then changed about 1.5 ns too early, and hold failed at the requester
+inputs. The specification's port budgets count from the top's clock as the top's own
+integration sees it, where the controllers are hard macros whose registers are not counted. The
+script now stops the clock at each controller's clock port while the top's SDC is read, so the
+helper picks the register that the top's sign-off run picks, and it times each mode and corner
+in a session of its own, as the sign-off run does. The controllers' budgets count from each
+controller's own register nearest its mean, which in every context is the register that the
+controller's sign-off run picks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (func)
+     - Flat, before
+     - Flat, now
+     - Top sign-off (r09)
+   * - Reference register of the top's ports, ss
+     - ``u_bank3/u_read/g_capture[2].value[22]``
+     - ``u_fail_capture/g_log[0].entry_q[11]``
+     - the same
+   * - Hold at the requester inputs, ss
+     - -0.585 ns
+     - +0.904 ns
+     - +0.910 ns
+   * - Hold at the requester inputs, ff
+     - -0.408 ns
+     - +0.231 ns
+     - +0.236 ns
+   * - Worst setup, ss
+     - +0.275 ns
+     - +0.029 ns (``cpu0_req_wdata[47]``)
+     - +0.021 ns (the same input)
+   * - Worst hold, ff
+     - -0.408 ns
+     - +0.031 ns
+     - +0.036 ns
+
+The flat figures now stay within 10 ps of the top's sign-off run on the paths that both time.
+
 Known limits
 ------------
 
-- Three controller mutants survive. Each only adds macro reads (the R port selected during
-  BIST, macro 0's R port always selected, the RW port also read on an R-port operation) whose
-  data lands in capture registers that no output reads under the test-bus protocol. We have not
-  written a test that breaks the protocol to expose them.
-- One top mutant survives in the sign-off run's mutant check: ``count == 2'd2`` stuck at 1 in
-  ``head_load`` (``rtl/smem_port.sv``, the requester port's entry loads). It adds a head load
-  only when the last entry leaves with no new request (one entry, popped, none accepted); the
-  head register is then empty, and the next accepted request loads it again before it is read.
-  By that reasoning (not proved) no test at the ports can tell it apart; it costs only a clock
-  pulse of the head register's gate.
+- One top mutant survives (109, the extra head load in ``rtl/smem_port.sv``). Under Mutants its
+  effect on the port is proved and its effect on the scheduler argued.
 - The two RTL assertions (the idle macro cycle around an ownership change in ``smem_bank`` and
   the response tag check in ``smem_rsp_xbar``) start after the first microsecond. Before the
   power-up reset has reached the logic, a simulation that starts from random or all-ones state
-  holds states that no reset sequence leads to, and the assertions would fire on them.
+  holds states that no reset sequence leads to, and the assertions would fire on them. The macro
+  model's checks wait for the bench's reset for the same reason.
 - The bank bench checks only the valid bits in the first cycle of a reset, because the id, data
   and record fields are data registers without reset and still show their old values then.
 - ``test=regs`` runs clk_reg at 20 ns for one case. At the nominal 50 ns the core samples the
   hold registers before the next clk_reg edge, so a reload while an access waits cannot be seen.
-- The idle macro cycle around an ownership change is asserted in the RTL; the top bench itself
-  checks only that no functional access issues to an owned bank.
+- The top bench cannot see the edge at which a bank's ``bist_own_q`` changes, so the model's
+  idle check runs only in the bank bench. In the top bench the idle cycles rest on the RTL
+  assertion, and the bench checks that no functional access issues to an owned bank.
+- ``test=meet``, ``test=reset_transfer`` and the random-start ``test=reset_both`` are not among
+  the twelve sign-off runs, so the mutant check and the gate-level runs do not use them.
+- A register access that meets the end of a BIST run in the same ``clk`` cycle has a free
+  outcome, and no test aims at that cycle.
 - Scan and ``test_mode`` are held at 0 in every testbench run. The chains are covered by the
   scan shift simulation (``make scan-sim``, ``make scan-sim-top``), not by capture patterns.

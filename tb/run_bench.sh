@@ -16,8 +16,8 @@ build() {
   shift
   verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
     -Wno-ZERODLY --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-    -j 4 --top-module "$top" -Itb --Mdir "$build/$top" -o "$top" \
-    "$@" tb/sram_model.sv "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
+    -j 2 --top-module "$top" -Itb --Mdir "$build/$top" -o "$top" \
+    tb/sram_model.sv "$@" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
     > "$build/$top.build.log" 2>&1
   if [ ! -x "$build/$top/$top" ]; then
     grep -m 5 '%Error' "$build/$top.build.log"
@@ -65,6 +65,9 @@ run smem_tb <<EOF
 +test=reset_core +seed=10 +stuck_path=u_bank1.u_sram0 +stuck_row=100 +stuck_bit=7 +stuck_value=1
 +test=reset_reg +seed=11
 +test=reset_both +seed=12
++test=reset_both +seed=15 +verilator+rand+reset+2 +verilator+seed+15
++test=reset_transfer +seed=14
++test=meet +seed=13 +stuck_path=u_bank1.u_sram0 +stuck_row=5 +stuck_bit=9 +stuck_value=0
 EOF
 
 # Bank controller alone

@@ -99,6 +99,7 @@ module smem_bank_tb;
   bist_read_t           bist_reads [int];
   logic [ROW_BITS-1:0]  written_rows [int][$];
   bit                   owned;
+  int                   own_change_edge = -10;
   bit                   reset_before;
   bit                   rst_n_sampled;
   int                   edge_count;
@@ -470,6 +471,12 @@ module smem_bank_tb;
 
     // In test mode the bank takes its reset from the pin, otherwise one edge later
     reset_now = test_mode ? !rst_n : !rst_n_sampled;
+
+    // The macros must be idle at the edge where bist_own_q changes and at the
+    // next one. The model checks the pins of an edge half a cycle after it,
+    // while the flag set here is up, so the flag covers edge edge_number - 1.
+    sram_model_pkg::idle_required = !reset_now && (edge_number == own_change_edge + 1
+                                                   || edge_number == own_change_edge + 2);
     if (reset_now) begin
       apply_reset(edge_number);
       req_valid = '0;
@@ -479,6 +486,8 @@ module smem_bank_tb;
     end else begin
       plan_functional(edge_number);
       plan_tbus(edge_number);
+      if (bist_own != owned)
+        own_change_edge = edge_number;
       owned = bist_own;
     end
     reset_before = reset_now;
@@ -675,6 +684,7 @@ module smem_bank_tb;
     reset_before = 1'b1;
     run_cycles(4);
     checks_on = 1'b1;
+    sram_model_pkg::select_check_on = 1'b1;
     run_cycles(4);
     hold_reset = 1'b0;
     run_cycles(3);

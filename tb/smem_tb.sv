@@ -1053,6 +1053,7 @@ module smem_tb;
     driver_on = 1'b1;
     model_on = 1'b1;
     model_reset();
+    sram_model_pkg::select_check_on = 1'b1;
     repeat (4) reg_sync();
     if (reg_ack !== 1'b0 || reg_rdata !== '0)
       fail($sformatf("register port after reset: reg_ack %b, reg_rdata %08h", reg_ack, reg_rdata));
@@ -1113,6 +1114,7 @@ module smem_tb;
     case (test_name)
       "march":       watchdog_ns = 900_000.0;
       "march_fault": watchdog_ns = 1_500_000.0;
+      "reset_transfer": watchdog_ns = 900_000.0;
       default:       watchdog_ns = 400_000.0;
     endcase
     fork
@@ -1139,6 +1141,8 @@ module smem_tb;
       "reset_core":   test_reset_core();
       "reset_reg":    test_reset_reg();
       "reset_both":   test_reset_both();
+      "meet":         test_meet();
+      "reset_transfer": test_reset_transfer();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -895,3 +895,165 @@
       end
     traffic_stop();
   endtask
+
+  // Requests that meet on one word, and register accesses during a run
+  task automatic test_meet();
+    logic [11:0] short_program [8] = '{12'h021, 12'h001, 12'h0, 12'h0, 12'h0, 12'h0, 12'h0, 12'h0};
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] first_cycles;
+    logic [31:0] first_log;
+    logic [31:0] expected_log;
+    fail_record_t records [$];
+    logic [7:0]  macro_fail;
+    bit          seen_busy_fail = 1'b0;
+    int          polls = 0;
+
+    // Two reads of one word in one cycle, for every pair of ports on every bank
+    for (int b = 0; b < BANKS; b++)
+      for (int p = 0; p < PORTS; p++)
+        for (int q = p + 1; q < PORTS; q++) begin
+          int row = 60 + 8 * b + 2 * p + q;
+          stimulus_t write = make_request(1'b1, b, row);
+          stimulus_t read = make_request(1'b0, b, row);
+          stimulus[(p + q) % PORTS].push_back(write);
+          wait_idle();
+          read.exact = 1'b1;
+          read.expect_data = 1'b1;
+          read.expected = write.wdata;
+          stimulus[p].push_back(read);
+          stimulus[q].push_back(read);
+          wait_idle();
+        end
+
+    // Register accesses while a run is busy
+    if (faults.size() == 0) begin
+      fail("meet needs a fault, for example +stuck_path=u_bank1.u_sram0");
+      return;
+    end
+    load_program(short_program);
+    reg_write_word(REG_BIST_BACKGROUND, 32'h0000_0000);
+    bist_start(4'b0110);
+    reg_expect(REG_ID, '1, ID_VALUE, "ID read while BUSY");
+    reg_read(REG_BIST_CYCLES, first_cycles);
+
+    // The log fills as failures arrive, while BUSY is still 1
+    expected_fail_log(short_program, 32'h0, 4'b0110, faults, records, macro_fail);
+    expected_log = records.size() > 0 ? fail_log_word(records[0]) : '0;
+    do begin
+      reg_read(REG_BIST_STATUS, status);
+      reg_read(REG_FAIL_LOG, first_log);
+      if (status[STATUS_BUSY] && status[STATUS_FAIL] && first_log[31])
+        seen_busy_fail = 1'b1;
+      polls++;
+    end while (!seen_busy_fail && status[STATUS_BUSY] && polls < 200);
+    if (!seen_busy_fail)
+      fail($sformatf("no failure visible while BUSY, status %08h", status));
+    else if (first_log !== expected_log)
+      fail($sformatf("FAIL_LOG0 while BUSY reads %08h (%s), expected %08h (%s)", first_log,
+                     fail_record_text(first_log), expected_log, fail_record_text(expected_log)));
+
+    // BIST_CYCLES counts up during the run
+    reg_read(REG_BIST_CYCLES, data);
+    if (data <= first_cycles)
+      fail($sformatf("BIST_CYCLES %0d after %0d, not counting while BUSY", data, first_cycles));
+
+    // START and set-up writes are ignored while BUSY
+    reg_write_word(REG_BIST_CTRL, 32'h0000_00F1);
+    reg_write_word(REG_BIST_BACKGROUND, 32'hFFFF_FFFF);
+    reg_expect(REG_BIST_CTRL, BIST_CTRL_MASK, 32'h0000_0060, "BIST_CTRL written while BUSY");
+    reg_expect(REG_BIST_BACKGROUND, '1, 32'h0, "BIST_BACKGROUND written while BUSY");
+    background_value = '0;
+
+    bist_wait(status, 200_000.0, 1000.0);
+    check_fail_log(short_program, 32'h0, 4'b0110, status, "run with register accesses");
+    reg_read(REG_BIST_CYCLES, data);
+    if (data != program_operations(short_program) + 8)
+      fail($sformatf("BIST_CYCLES %0d, expected %0d for one run of idle banks", data,
+                     program_operations(short_program) + 8));
+  endtask
+
+  // A reset (0 core, 1 register port, 2 both) offset_ns after reg_req rises. The master keeps
+  // reg_req through a core reset alone and drops it when rst_reg_n falls.
+  task automatic reset_in_access(input int kind, input bit read, input real offset_ns);
+    logic [31:0] old = background_value;
+    logic [31:0] value = random32();
+    logic [31:0] data;
+    logic [31:0] readback;
+    logic [31:0] expected;
+    bit          acked;
+    bit          after_reset;
+    string       what = $sformatf("%s reset %0.1f ns into a register %s",
+                                  kind == 0 ? "core" : (kind == 1 ? "register-port" : "double"),
+                                  offset_ns, read ? "read" : "write");
+
+    reg_sync();
+    reg_begin(!read, REG_BIST_BACKGROUND, value);
+    master_abort = 1'b0;
+    fork
+      reg_complete(data, acked, 0, 200);
+      begin
+        int accepted_before [PORTS];
+        #(offset_ns);
+        if (kind != 0) begin
+          rst_reg_n = 1'b0;
+          master_abort = 1'b1;
+          reg_req = 1'b0;
+        end
+        if (kind != 1)
+          core_reset_assert();
+        #(200.0);
+        rst_reg_n = 1'b1;
+        if (kind != 1) begin
+          core_reset_release();
+          for (int p = 0; p < PORTS; p++)
+            accepted_before[p] = accepted_port[p];
+
+          // Every port offers in every cycle, so each transfers at the first edge with ready high
+          while (awaiting_ready)
+            cycles(1);
+          cycles(1);
+          for (int p = 0; p < PORTS; p++)
+            if (accepted_port[p] == accepted_before[p])
+              fail($sformatf("%s: %s did not transfer in the first cycle req_ready was high", what,
+                             port_name(p)));
+        end
+      end
+    join
+    master_abort = 1'b0;
+    after_reset = acked && core_reset_rise > 0.0 && reg_ack_time > core_reset_rise;
+
+    // Outcome of the interrupted access
+    if (kind == 0 && !acked)
+      fail($sformatf("%s: the access did not restart after the reset", what));
+    if (acked && read) begin
+      expected = (kind == 0 && after_reset) ? '0 : old;
+      if (data !== expected)
+        fail($sformatf("%s: read returned %08h, expected %08h", what, data, expected));
+    end
+
+    // First access after the reset, in the first clk_reg cycle
+    reg_read(REG_BIST_BACKGROUND, readback);
+    case (kind)
+      0: expected = (!read && after_reset) ? value : '0;
+      2: expected = '0;
+      default: expected = read ? old : (acked ? value : readback);
+    endcase
+    if (kind == 1 && !read && !acked && readback !== old && readback !== value)
+      fail($sformatf("%s: BIST_BACKGROUND reads %08h, neither %08h nor %08h", what, readback, old,
+                     value));
+    if (readback !== expected)
+      fail($sformatf("%s: BIST_BACKGROUND reads %08h, expected %08h", what, readback, expected));
+    background_value = readback;
+  endtask
+
+  // Each reset at its minimum length in each clk cycle of a register access, from the rise of
+  // reg_req to the fall of reg_ack
+  task automatic test_reset_transfer();
+    traffic_start(32, 50, 0, 0);
+    for (int kind = 0; kind < 3; kind++)
+      for (int read = 0; read < 2; read++)
+        for (int step = 0; step < 40; step++)
+          reset_in_access(kind, read[0], 1.0 + step * period_ns);
+    traffic_stop();
+  endtask

@@ -1,6 +1,14 @@
 // Simulation model of the OpenRAM 512x32 macro, with planted stuck-at bits
 `timescale 1ns/1ps
 
+// Select checks across the two macros of a bank, switched on by the testbenches
+package sram_model_pkg;
+  bit         select_check_on = 1'b0;
+  bit         idle_required = 1'b0;
+  logic [2:0] select_pins [string];
+  int         select_cycle [string];
+endpackage
+
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
 `ifdef USE_POWER_PINS
   inout  vccd1,
@@ -160,6 +168,69 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     if (!csb1_q) begin
       #(READ_DELAY_NS);
       dout1 = read1_value;
+    end
+  end
+
+  // Select rules
+  // A functional access covers the whole 64-bit word, so both macros of a bank
+  // see the same selects, and a BIST operation uses exactly one port of one
+  // macro. Any other pattern selects a port that no access asked for.
+  string bank_key = "";
+  string bank_path = "";
+  int    macro_index = -1;
+  int    cycle_count = 0;
+
+  initial begin
+    string path = normalise($sformatf("%m"));
+    for (int i = 0; i + 4 < path.len(); i++)
+      if (path.substr(i, i + 3) == "sram" && (path[i + 4] == "0" || path[i + 4] == "1")) begin
+        bank_key = path.substr(0, i - 1);
+        macro_index = int'(path[i + 4]) - 48;
+      end
+    for (int i = 0; i < bank_key.len(); i++)
+      if (bank_key[i] == ".")
+        bank_path = bank_key.substr(0, i - 1);
+  end
+
+  function automatic string pins_text(input logic [2:0] pins);
+    string rw_text = "write";
+    string r_text = "read";
+    if (pins[2])
+      rw_text = "idle";
+    else if (pins[1])
+      rw_text = "read";
+    if (pins[0])
+      r_text = "idle";
+    return {"RW ", rw_text, ", R ", r_text};
+  endfunction
+
+  always @(negedge clk0) begin
+    logic [2:0] own_pins;
+    logic [2:0] other_pins;
+    string      other_key;
+    int         selected;
+
+    cycle_count++;
+    own_pins = {csb0_q, web0_q || csb0_q, csb1_q};
+    if (sram_model_pkg::select_check_on && sram_model_pkg::idle_required && own_pins != 3'b111)
+      $error("macro %0d of %s: %s in the cycle before or after an ownership change", macro_index,
+             bank_path, pins_text(own_pins));
+    if (macro_index >= 0) begin
+      sram_model_pkg::select_pins[$sformatf("%s%0d", bank_key, macro_index)] = own_pins;
+      sram_model_pkg::select_cycle[$sformatf("%s%0d", bank_key, macro_index)] = cycle_count;
+    end
+
+    // Both macros have recorded this edge half a nanosecond later
+    #(0.5);
+    other_key = $sformatf("%s%0d", bank_key, 1 - macro_index);
+    if (sram_model_pkg::select_check_on && macro_index == 1
+        && sram_model_pkg::select_cycle.exists(other_key)
+        && sram_model_pkg::select_cycle[other_key] == cycle_count) begin
+      other_pins = sram_model_pkg::select_pins[other_key];
+      selected = int'(!own_pins[2]) + int'(!own_pins[0]) + int'(!other_pins[2]) + int'(!other_pins[0]);
+      if (own_pins != other_pins && selected != 1)
+        $error("%s: macro 0 %s, macro 1 %s in one cycle", bank_path, pins_text(other_pins),
+               pins_text(own_pins));
     end
   end
 

@@ -75,7 +75,7 @@ contain. rumur is needed for `make model` only.
 | command | what it does |
 |---|---|
 | `make test` | the landing checks (this is what CI runs): reference model tests, testbench, coverage and mutants at both levels, the bank flow through placement with its stage gate, early sign-off at both levels, the floorplan targets |
-| `make sim` | the fifteen testbench runs on the RTL, twelve at the top and three at the bank (`tb/run_bench.sh`) |
+| `make sim` | the eighteen testbench runs on the RTL, fifteen at the top and three at the bank (`tb/run_bench.sh`) |
 | `make model` | the Murphi models of the BIST ownership exchange and the scheduler |
 | `make bank-place`, `make top-place` | each level's flow through placement, outputs in `build/` |
 | `make bank`, `make top` | each level to GDS and its hand-off views; the top reads the controller's final views once they exist |
