@@ -124,11 +124,8 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_BANK_CLOCK) $(call stamp,
 
 # Global routing ends in its own database, so that congestion and timing can be
 # judged before detailed routing.
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(TOP_BANK_CLOCK) \
-	    $(call stamp,top_grt,$(TOP_SETUP) flow/smem/controller_clock.tcl flow/smem/global_route.tcl \
-	        flow/smem/capture_hold.tcl)
-	$(TOP_RUN) $(TOP_ROOT)/flow/smem/controller_clock.tcl > $(TOP_BUILD)/logs/5_1_clock.log 2>&1; \
-	    status=$$?; tail -n 25 $(TOP_BUILD)/logs/5_1_clock.log; exit $$status
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb \
+	    $(call stamp,top_grt,$(TOP_SETUP) flow/smem/global_route.tcl flow/smem/capture_hold.tcl)
 	$(TOP_RUN) $(TOP_ROOT)/flow/smem/global_route.tcl > $(TOP_BUILD)/logs/5_1_grt.log 2>&1; \
 	    status=$$?; tail -n 25 $(TOP_BUILD)/logs/5_1_grt.log; exit $$status
 

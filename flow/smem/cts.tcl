@@ -457,8 +457,10 @@ for {set round 1} {$round <= 16} {incr round} {
 }
 
 # Port registers
-# Sign-off wants each register on a requester port within 0.5 ns of the mean
-# clock arrival of the clk registers (clock gates left out). In the first
+# Sign-off wants each register on a port path within 0.5 ns of the mean clock
+# arrival of the clk registers (clock gates left out). That takes in the scan
+# chains' first and last registers, through their scan pins: in run r12 the
+# head of a chain in the scheduler's order queue stood 0.76 ns late. In the first
 # routed top, 331 of 932 port registers missed it, the earliest 0.70 ns
 # before the mean. Round by round, a clock gate with port registers more than
 # 0.4 ns off the mean moves to the tree net that brings their mean nearest to
@@ -471,7 +473,7 @@ proc port_registers {} {
     set found [dict create]
     set pending {}
     foreach bterm [$::block getBTerms] {
-        if {![regexp {^(cpu0|cpu1|dma|net)_} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+        if {![regexp {^(cpu0|cpu1|dma|net)_|^scan_(in|out)} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
         lappend pending [list [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "back"}]]
     }
     set seen [dict create]
@@ -486,9 +488,7 @@ proc port_registers {} {
             set entering [expr {$direction eq "forward" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
             if {!$entering} continue
             if {[is_register $inst]} {
-                if {[[$iterm getMTerm] getName] ni {SCD SCE}} {
-                    dict set found [$inst getName] $inst
-                }
+                dict set found [$inst getName] $inst
                 continue
             }
             foreach other [$inst getITerms] {

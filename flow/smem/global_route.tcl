@@ -2,7 +2,7 @@
 
 source $::env(TOP_ROOT)/flow/smem/setup.tcl
 
-read_db $::env(TOP_BUILD)/5_1_clock.odb
+read_db $::env(TOP_BUILD)/4_cts.odb
 set ::clock_tree_built 1
 read_constraints
 source $::env(TOP_ROOT)/flow/smem/capture_hold.tcl
