@@ -690,6 +690,8 @@ W >= 770 um, and take 800 um. At 800 and at 1,000 um the global route ended
 with no overflow, with 3.85 and 3.99 m of wire, and setup at ss after
 placement repair was +0.337 and +0.285 ns (``runs/r11_top_closure.rst``).
 The die is 2,491.36 x 3,413.60 um (8.50 mm2, against 9.19 mm2 at 1,000 um).
+The routed top's 293,080 um2 of cells cover 10.8% of the column's
+800.72 x 3,386.4 um (run r13), most of them in its south half.
 
 Queue depth and cell counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -260,9 +260,9 @@ scheduler reads the head fields only while ``head_valid`` is 1 rests on the read
 Own checks, last run
 --------------------
 
-``make -k check-floorplan check-floorplan-top scan-sim scan-sim-top xcheck targets`` and
-``make flat-timing`` ran on the signed-off controller (r10) and the routed top (r09). Each check
-has a fault target (``make own-faults``) that feeds it a bad input.
+``make -k own-checks`` (the floorplan checks, ``scan-sim``, ``scan-sim-top``, ``xcheck``,
+``targets`` and ``flat-timing``) ran on the signed-off controller (r10) and the routed top (r13),
+in 4.7 minutes. Each check has a fault target (``make own-faults``) that feeds it a bad input.
 
 .. list-table::
    :header-rows: 1
@@ -287,23 +287,20 @@ has a fault target (``make own-faults``) that feeds it a bad input.
    * - ``targets``
      - pass
      - 41 rows from the final databases; the top's clock figures come from its own timing of
-       ``6_final.odb``, and its clk insertion range (6.63 to 12.89 ns at ss) counts the
-       controllers' clock pins, which the tree reaches about 5 ns early so that their own
-       insertion delay lands their flops level with the top's
+       ``6_final.odb``, and its clk insertion delay at ss (mean 5.54 ns, 2.27 to 6.49 ns over
+       3,065 registers) counts the controllers' clock pins, which the tree reaches about 3.2 ns
+       early so that their own insertion delay lands their flops level with the top's
    * - ``flat-timing``
-     - fail
-     - both final netlists, the routed wires extracted with the kit's maximum rules (ss) and
-       minimum rules (ff), every loaded driver annotated, one session per mode and corner. Setup
-       and hold pass in every mode at both corners (worst setup +0.029 ns at ss at
-       ``cpu0_req_wdata[47]``, worst hold +0.031 ns at ff from ``u_bank0`` to ``scan_out[2]``),
-       and so does every path across the partition boundary. The check fails on the
-       controller's budgets, which every placed context exceeds by about the same amount. At ss
-       the chain input ``scan_in`` takes up to 8.82 ns of the 8.0 ns input budget in func and
-       bist, and at ff the top needs each output held 0.48 to 0.74 ns past the controller's
-       reference edge, where the budget allows 0 ns. The controllers' registers are clocked
-       about 1.9 ns (ss) and 0.8 ns (ff) ahead of the top's (mean clock arrival 9.54 to 9.62 ns
-       against 11.44 ns at ss), and that offset is larger than either excess. The figures are
-       in "Controller budgets in the four contexts" of the integration notes.
+     - pass
+     - 96 rows. Both final netlists, the routed wires extracted with the kit's maximum rules
+       (ss) and minimum rules (ff), every loaded driver annotated, one session per mode and
+       corner. Setup +0.156 ns at ss and hold +0.028 ns at ff in every mode, every path across
+       the partition boundary, and every controller budget in all four contexts (the table in
+       "Controller budgets in the four contexts" of the integration notes). The controllers'
+       registers are clocked 0.11 ns (ss) and 0.05 ns (ff) after the top's. On the r09 layout,
+       whose tree reached the controllers' registers 1.9 ns (ss) before the top's, the check
+       failed the controllers' output hold and ``scan_in`` setup budgets, and on r11 (0.6 ns
+       early) the output hold budget.
 
 The first flat run on routed data read the sign-off run's SPEF files merged into one; it left
 55,743 drivers unannotated, as the extractor there escapes the slashes inside the controller's
@@ -328,8 +325,8 @@ controller's sign-off run picks.
    :widths: 40 20 20 20
 
    * - Figure (func)
-     - Flat, before
-     - Flat, now
+     - Flat, before (r09)
+     - Flat, fixed script (r09)
      - Top sign-off (r09)
    * - Reference register of the top's ports, ss
      - ``u_bank3/u_read/g_capture[2].value[22]``

@@ -10,3 +10,6 @@ r08,smem_bank,GDS and sign-off after the ECO stage,+1.187,0,+0.109,0,0 router ma
 r10,smem_bank,GDS and sign-off (PASS),+1.230,0,+0.094,0,0 router markers; DRC clean,1410528 (die),r10_bank_rebuild.rst
 r09a,smem,GDS and sign-off (first routed top),-1.791 (sign-off; reset-pin bound),-2.0,-0.077 (removal in shift),0,0 router markers; DRC clean,9185998 (die),r09_top_routed.rst
 r09,smem,GDS and sign-off (27 passed; clocks and electrical failed; antenna open),+0.021,0,+0.036,0,0 router markers; DRC and LVS clean,9185998 (die),r09_top_routed.rst
+r11,smem,GDS and sign-off (27 passed; clocks failed; antenna and electrical open),+0.168,0,+0.005,0,0 router markers; DRC and LVS clean,8504500 (die),r11_top_closure.rst
+r12,smem,GDS and sign-off (26 passed; slack and clocks failed),-0.028,-0.038,+0.040,0,0 router markers; DRC and LVS clean,8504500 (die),r11_top_closure.rst
+r13,smem,GDS and sign-off (27 passed; clock slew at tt failed; antenna and electrical open),+0.160,0,+0.025,0,0 router markers; DRC and LVS clean,8504500 (die),r11_top_closure.rst

@@ -11,8 +11,8 @@ macro and both macro ports.
 
 <img src="doc/images/smem_routed.png" alt="smem routed" width="260"> <img src="doc/images/smem_bank_routed.png" alt="smem_bank routed" width="160">
 
-Left: the top as routed (r09), from `build/top/6_final.odb` by `flow/smem/image.tcl`: the four
-controllers in their four orientations around the 1,000 um center column, and its logic and wires
+Left: the top as routed (r13), from `build/top/6_final.odb` by `flow/smem/image.tcl`: the four
+controllers in their four orientations around the 800 um center column, and its logic and wires
 between the ports (south edge) and the controllers' pin groups near the die center. Right: one bank
 controller as routed (r10), from `build/bank/6_final.odb` by `flow/smem_bank/image.tcl`: both
 macros at the south end (`u_sram0` mirrored below `u_sram1`), the logic at the north end beside
@@ -21,33 +21,37 @@ gap and the logic.
 
 ## Targets and measured figures
 
-Figures come from the runs named in the last column (records in `runs/`). The controller is signed
-off: `signoff run signoff/smem_bank.toml --record` ended `SIGNOFF PASS smem_bank: 28 passed` on its
-routed layout (r10). The top was routed to GDS and run through sign-off (r09):
-`SIGNOFF FAIL smem (not signed off): 27 passed; failed: clocks, electrical; open: antenna`. Its
-misses stand in `signoff/pending` with their figures. Every figure that involves the macros rests
-on their typical-only timing views, so all timing here is an estimate, and the top's power counts
-each controller with the figure of its own run.
+Figures come from the runs named in the last column (records in `runs/`); the top's r13 was
+built from the flow of commit `8a39942`. The controller is signed off: `signoff run signoff/smem_bank.toml --record` ended
+`SIGNOFF PASS smem_bank: 28 passed` on its routed layout (r10). The top is not signed off:
+`signoff run signoff/smem.toml --record` on its routed layout (r13) ended
+`SIGNOFF FAIL smem (not signed off): 27 passed; failed: clocks; open: antenna, electrical`. Its
+three remaining misses stand in `signoff/pending` with their figures, and with them
+`--only antenna,electrical,clocks` reads OPEN for all three. Every figure that involves the macros
+rests on their typical-only timing views, so all timing here is an estimate, and the top's power
+counts each controller with the figure of its own run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | setup slack at least 0 | bank +1.230 ns, top +0.021 ns (sign-off runs; the top times the controllers by their views); flat across both levels +0.275 ns | r10, r09 |
-| hold at ff, 50 ps uncertainty | hold slack at least 0 | bank +0.094 ns, top +0.036 ns (sign-off runs); flat across both levels -0.408 ns at ff and -0.585 ns at ss at the top's requester inputs, into late port registers | r10, r09 |
-| scan shift, 25 MHz | setup slack at least 0 | met in the shift mode of both sign-off runs; flat +15.0 ns at ss | r10, r09 |
+| core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | setup slack at least 0 | bank +1.230 ns, top +0.160 ns (sign-off runs; the top times the controllers by their views); flat across both levels +0.156 ns | r10, r13 |
+| hold at ff, 50 ps uncertainty | hold slack at least 0 | bank +0.094 ns, top +0.025 ns (sign-off runs); flat across both levels +0.028 ns | r10, r13 |
+| scan shift, 25 MHz | setup slack at least 0 | met in the shift mode of both sign-off runs; flat +15.5 ns at ss | r10, r13 |
+| controller budgets | one set that holds in all four placed contexts | every group within its budget in flat timing, tightest 7.906 of 8.0 ns (output setup, ss) and 0.028 ns (input hold, ff) | r13 |
 | read latency, every bank | at most 8 cycles, spread 0 | 8 cycles, spread 0 | testbench test=latency |
 | peak rate | 4 accesses per cycle | 4.00 | testbench test=workload |
 | ten-operation march over every macro and port | at most 24,576 cycles | 20,488 cycles (March C-) | testbench test=march |
 | controller outline | 1:2 at 54% utilisation | 839.8 x 1679.6 um, 54% at the floorplan, 61% routed | r02, r10, RTL freeze |
-| channels between controllers | at most 40 um | 27.2 um | r09 |
-| layers | bank met1-met4 (met5 supply), top met1-met5 | both routed with 0 router markers, DRC and LVS clean | r10, r09 |
-| port registers | within 0.5 ns of the mean clock arrival | bank met; top 0.837 ns at ss (81 of 932 over) | r10, r09 |
-| slew | bank 0.75 ns, top 1.5 ns (Liberty) | bank met; top 157 pins over at ss, 153 of them antenna diodes (worst 2.36 ns), and the clk port at 216.5 fF against 198.7 fF | r10, r09 |
-| antenna | none | bank none; top 99 nets over, 74 at controller input pins | r10, r09 |
-| static IR drop | 1.5% per level | both pass the sign-off ir check (fed from every met5 pin, optimistic) | r10, r09 |
-| power | reported | bank 30.28 mW; top 162.65 mW with its four controllers | r10, r09 |
+| channels between controllers | at most 40 um | 27.2 um | r13 |
+| layers | bank met1-met4 (met5 supply), top met1-met5 | both routed with 0 router markers, DRC and LVS clean | r10, r13 |
+| port registers | within 0.5 ns of the mean clock arrival | met at both levels | r10, r13 |
+| clock slew at registers | at most 150 ps at tt | bank met; top 10 pins over, worst 165.4 ps (one leaf of the BIST engine's tree) | r10, r13 |
+| slew and capacitance | Liberty and SDC limits | bank met; top one pin over (1.581 ns against 1.502 ns, 164.3 fF against 154.7 fF) | r10, r13 |
+| antenna | none | bank none; top 3 nets over | r10, r13 |
+| static IR drop | 1.5% per level | both pass the sign-off ir check (fed from every met5 pin, optimistic) | r10, r13 |
+| power | reported | bank 30.28 mW; top 165.84 mW with its four controllers | r10, r13 |
 | controller size | about 14,000 cells | 13,588 cells at depth 12 | r01, r10 |
-| top size | about 11,000 cells | 18,578 cells synthesised (plan corrected to about 18,000) | r03, r09 |
-| top die | set by die cost | 2691.0 x 3413.6 um (9.19 mm2), with a 1,000 um center column for routing | r07, r09 |
+| top size | about 11,000 cells | 18,578 cells synthesised (plan corrected to about 18,000) | r03, r13 |
+| top die | set by die cost | 2,491.36 x 3,413.60 um (8.50 mm2), an 800 um center column sized from the routed demand, 10.8% of it covered by the top's 293,080 um2 of cells | r11, r13 |
 
 RTL freeze: commit `e9c1832`. The controller's standard-cell area at freeze is 135,185 um2
 (704,262 um2 with its two macros), and 54% utilisation gives the 1:2 outline of 839.8 x 1679.6 um,
@@ -55,22 +59,23 @@ RTL freeze: commit `e9c1832`. The controller's standard-cell area at freeze is 1
 
 ## Status
 
-Closed: the controller is signed off (r10). The top is routed to GDS with no router marker, passes
-DRC, LVS, levels, setup and hold in its sign-off run, and its own checks (floorplan, scan shift,
-four-state reset, targets) pass (r09, `doc/verification.rst`).
+Closed: the controller is signed off (r10). The top is routed to GDS with no router marker and
+passes DRC, LVS, levels, setup and hold, port skew and 27 sign-off checks in all (r13). Flat
+timing across both levels passes every mode at ss and ff, and every controller budget in all four
+placed contexts; the other own checks (floorplans, scan shift, four-state reset, targets) pass on
+the routed layouts (r13, `doc/verification.rst`). Every controller mutant is caught; one top
+mutant survives, shown harmless to the port unit's outputs by `make prove-port-head`.
 
-Open, each with its figure in `signoff/pending` or `doc/verification.rst`: the top's port-register
-skew (0.837 ns), its slew on diode-laden nets and the clk port's load, its 99 antenna nets, and flat
-hold at its requester inputs (-0.585 ns at ss), which shares the port-skew cause. The top's stages
-read the controller's views from before its last two ECO revisions; its abstract copy from the
-final controller is identical, and its sign-off run read the final views, but `make top` now
-rebuilds it.
+Open, each with its figure in `signoff/pending`: 10 register clock pins over 150 ps at tt (one
+leaf of the BIST engine's gated tree), one pin over the slew and capacitance limits in the
+response crossbar, and 3 antenna nets at the top. No `make signoff` has yet run from a clean
+checkout on this flow, so release 1.0 is not declared.
 
 ## Building and testing
 
-The tools are the machine's: Yosys, Verilator, OpenROAD and OpenROAD-flow-scripts, KLayout,
-Python 3 with pytest, and the sign-off command `signoff`, which the project needs and does not
-contain. rumur is needed for `make model` only.
+The tools are the machine's: Yosys, Verilator, Icarus Verilog, OpenROAD and
+OpenROAD-flow-scripts, KLayout, SymbiYosys, Python 3 with pytest, and the sign-off command
+`signoff`, which the project needs and does not contain. rumur is needed for `make model` only.
 
 | command | what it does |
 |---|---|
@@ -79,11 +84,23 @@ contain. rumur is needed for `make model` only.
 | `make model` | the Murphi models of the BIST ownership exchange and the scheduler |
 | `make bank-place`, `make top-place` | each level's flow through placement, outputs in `build/` |
 | `make bank`, `make top` | each level to GDS and its hand-off views; the top reads the controller's final views once they exist |
-| `make signoff` | the release run, outside CI: both levels to GDS, `signoff run` on each, and the project's own checks (`make own-checks`) |
+| `make signoff` | the release run, outside CI: both levels to GDS, `signoff run` on each, the project's own checks (`make own-checks`) and the hand-off views |
+| `make own-checks` | the project's own checks on the routed layouts: floorplan targets, scan shift through every chain, the four-state reset run, flat timing across both levels, the targets that `signoff` does not measure |
+| `make handoff` | the hand-off views of both levels into `build/handoff/` |
+| `make prove-port-head` | the SymbiYosys proof that the surviving top mutant leaves the port unit's outputs alone |
 
 `build/` is where every result goes; it starts empty in a fresh checkout. A stage is redone when
 the content of its sources changes, not their dates: `build/stamps/` holds their checksums, so
 `touch` does not force a stage, and removing its output does.
+
+## Hand-off views
+
+`make handoff` writes the views of both levels from their routed databases into
+`build/handoff/smem/` and `build/handoff/smem_bank/`: GDS, netlists plain and with supply pins,
+LEF abstracts, Liberty at ss, tt and ff, SPEF, the SDC of each mode with the port budgets, the pin
+order, and timing reports per level, mode and corner in `build/handoff/reports/`. The pin order
+is also kept in `doc/pin_order_smem.csv` and `doc/pin_order_smem_bank.csv`. The integration notes
+(`doc/integration.rst`) describe the block as chip integration receives it.
 
 ## Layout of the repository
 
