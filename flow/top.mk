@@ -133,10 +133,18 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_grt.odb $(call stamp,top_route,$(TOP_
 	$(TOP_RUN) $(TOP_ROOT)/flow/smem/route.tcl > $(TOP_BUILD)/logs/5_route.log 2>&1; \
 	    status=$$?; tail -n 25 $(TOP_BUILD)/logs/5_route.log; exit $$status
 
+# ECO on the routed database
+$(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/5_route.odb \
+	    $(call stamp,top_eco,$(TOP_SETUP) flow/smem/eco_extract.tcl flow/smem/eco.tcl flow/smem/capture_hold.tcl)
+	$(TOP_RUN) $(TOP_ROOT)/flow/smem/eco_extract.tcl > $(TOP_BUILD)/logs/5_2_eco_extract.log 2>&1; \
+	    status=$$?; tail -n 5 $(TOP_BUILD)/logs/5_2_eco_extract.log; exit $$status
+	$(TOP_RUN) $(TOP_ROOT)/flow/smem/eco.tcl > $(TOP_BUILD)/logs/5_2_eco.log 2>&1; \
+	    status=$$?; tail -n 25 $(TOP_BUILD)/logs/5_2_eco.log; exit $$status
+
 # Final database
 # The stamp carries TOP_FINAL_FROM, so that a final view taken from another
 # stage's database is not mistaken for a current one.
-TOP_FINAL_FROM ?= 5_route
+TOP_FINAL_FROM ?= 5_2_eco
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v &: $(TOP_BUILD)/$(TOP_FINAL_FROM).odb \
 	    $(call stamp,top_final,$(TOP_SETUP) flow/smem/final.tcl,TOP_FINAL_FROM=$(TOP_FINAL_FROM))
 	TOP_FINAL_FROM=$(TOP_FINAL_FROM) $(TOP_RUN) $(TOP_ROOT)/flow/smem/final.tcl > $(TOP_BUILD)/logs/6_final.log 2>&1; \

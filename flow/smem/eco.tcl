@@ -1,0 +1,186 @@
+# ECO of the routed top level smem: the last slew, clock-slew and antenna misses
+
+source $::env(TOP_ROOT)/flow/smem/setup.tcl
+
+read_db $::env(TOP_BUILD)/5_route.odb
+set ::clock_tree_built 1
+read_constraints
+source $::env(TOP_ROOT)/flow/smem/capture_hold.tcl
+set_routing_layers -signal met1-met5 -clock met3-met5
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(TOP_BUILD)/reports
+
+# Parasitics from the kit's slow extraction rules (eco_extract.tcl)
+foreach corner $corners {
+    read_spef -corner $corner $::env(TOP_BUILD)/5_2_eco_max.spef
+}
+report_slack "routed"
+report_check_types -max_slew -max_capacitance -violators > $reports/5_2_electrical_before.rpt
+
+# Cells as routed
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+proc centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc sta_pin {iterm} {
+    return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+global_route -start_incremental
+
+# Signal nets over the slew limit
+# The global route's repair passed every net, and the extraction found one
+# crossbar net at 1.581 ns against 1.502 ns (run r13). A net whose worst
+# load is within 0.1 ns of its limit at ss gets a buf_8 beside its driver.
+set buffered 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getType] ne "CORE"} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} continue
+        set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+    }
+    if {$worst < 1.4} continue
+    lassign [centre $driver] x y
+    puts [format "eco: %s at %.3f ns, a buf_8 beside its driver" [$net getName] $worst]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [$net getName] -location [list $x $y] \
+        -buffer_name eco_drive -net_name eco_drive_net
+    incr buffered
+}
+
+# Clock leaves over the clock slew limit
+# Sign-off wants at most 150 ps at the register clock pins at tt. One leaf of
+# the BIST engine's gated tree drove 11 registers spread along the engine
+# with about 0.18 pF and reached 165 ps there (run r13), 0.246 ns at ss. A
+# leaf over 0.23 ns at ss gives the half of its registers farther from its
+# driver a clkbuf_8 of their own.
+set split 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set sinks {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver || [[$iterm getMTerm] getName] ne "CLK"} continue
+        if {![regexp {^sky130_fd_sc_hd__s?e?df} [[[$iterm getInst] getMaster] getName]]} continue
+        lassign [centre $driver] x0 y0
+        lassign [centre $iterm] x y
+        lappend sinks [list [expr {abs($x - $x0) + abs($y - $y0)}] $iterm $x $y]
+        set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+    }
+    if {$worst <= 0.23 || [llength $sinks] < 4} continue
+    set far [lrange [lsort -real -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
+    set sx 0.0
+    set sy 0.0
+    foreach entry $far {
+        set sx [expr {$sx + [lindex $entry 2]}]
+        set sy [expr {$sy + [lindex $entry 3]}]
+    }
+    set pins [lmap entry $far {sta_pin [lindex $entry 1]}]
+    puts [format "eco: clock net %s at %.3f ns, %d far registers on a clkbuf_8" [$net getName] $worst [llength $pins]]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $pins \
+        -location [list [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]] \
+        -buffer_name eco_clock -net_name eco_clock_net
+    incr split
+}
+
+# Antennas that two diode rounds left
+# A long met4 run into a register's 0.126 um2 D pin that already carries a
+# diode stood 30% over its limit (run r13), and a second diode raises the
+# limit by little. A buf_4 beside the pin takes the run on its 0.25 um2 gate.
+proc violating_pins {path} {
+    set found {}
+    set net ""
+    set report [open $path]
+    while {[gets $report line] >= 0} {
+        set words [split [string trim $line]]
+        if {[lindex $words 0] eq "Net:"} {
+            set net [lindex $words end]
+        } elseif {[lindex $words 0] eq "Pin:" && $net ne ""} {
+            lappend found [list $net [lindex $words end-1]]
+            set net ""
+        }
+    }
+    close $report
+    return $found
+}
+set guarded 0
+if {[check_antennas -report_file $reports/5_2_antennas_before.rpt]} {
+    foreach entry [violating_pins $reports/5_2_antennas_before.rpt] {
+        lassign $entry net_name pin_name
+        set net [$block findNet $net_name]
+        set slash [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        if {$net eq "NULL" || $inst eq "NULL"} {
+            error "eco: antenna report names $net_name at $pin_name, which the database does not hold"
+        }
+        set has_diode 0
+        foreach iterm [$net getITerms] {
+            if {[string match *__diode_* [[[$iterm getInst] getMaster] getName]]} { set has_diode 1 }
+        }
+        if {!$has_diode} continue
+        set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+        lassign [centre $iterm] x y
+        puts "eco: a buf_4 in front of $pin_name on $net_name"
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [list [sta_pin $iterm]] \
+            -location [list $x $y] -buffer_name eco_guard -net_name eco_guard_net
+        incr guarded
+    }
+}
+puts "eco: $buffered nets buffered at the driver, $split clock leaves split, $guarded antenna pins buffered"
+
+# Hold with the new clock buffers
+# A new estimate inside the incremental global route stops with EST-0104, so
+# the new buffers count with their own delay and the extracted wires.
+detailed_placement
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
+detailed_placement
+
+# Wires of every net whose pins were added, resized or moved
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/5_2_congestion.rpt
+global_connect
+
+# Detailed route and antennas
+detailed_route -output_drc $reports/5_2_drc.rpt -droute_end_iter 20 -verbose 1
+for {set round 1} {$round <= 2} {incr round} {
+    if {[check_antennas -report_file $reports/5_2_antennas_$round.rpt] == 0} break
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+    detailed_route -output_drc $reports/5_2_drc_$round.rpt -droute_end_iter 20 -verbose 1
+}
+check_antennas -report_file $reports/5_2_antennas.rpt
+save_stage 5_2_eco
+
+# Extracted again, for the log
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+write_spef $::env(TOP_BUILD)/5_2_eco_max.spef
+foreach corner $corners {
+    read_spef -corner $corner $::env(TOP_BUILD)/5_2_eco_max.spef
+}
+report_slack "after the ECO"
+report_check_types -max_slew -max_capacitance -violators > $reports/5_2_electrical.rpt
