@@ -1,4 +1,4 @@
-# ECO of the routed top level smem: the last slew, clock-slew and antenna misses
+# ECO of the routed top level smem: the last slew and antenna misses
 
 source $::env(TOP_ROOT)/flow/smem/setup.tcl
 
@@ -57,43 +57,6 @@ foreach net [$block getNets] {
     incr buffered
 }
 
-# Clock leaves over the clock slew limit
-# Sign-off wants at most 150 ps at the register clock pins at tt. One leaf of
-# the BIST engine's gated tree drove 11 registers spread along the engine
-# with about 0.18 pF and reached 165 ps there (run r13), 0.246 ns at ss. A
-# leaf over 0.23 ns at ss gives the half of its registers farther from its
-# driver a clkbuf_8 of their own.
-set split 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set sinks {}
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        if {$iterm eq $driver || [[$iterm getMTerm] getName] ne "CLK"} continue
-        if {![regexp {^sky130_fd_sc_hd__s?e?df} [[[$iterm getInst] getMaster] getName]]} continue
-        lassign [centre $driver] x0 y0
-        lassign [centre $iterm] x y
-        lappend sinks [list [expr {abs($x - $x0) + abs($y - $y0)}] $iterm $x $y]
-        set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
-    }
-    if {$worst <= 0.23 || [llength $sinks] < 4} continue
-    set far [lrange [lsort -real -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
-    set sx 0.0
-    set sy 0.0
-    foreach entry $far {
-        set sx [expr {$sx + [lindex $entry 2]}]
-        set sy [expr {$sy + [lindex $entry 3]}]
-    }
-    set pins [lmap entry $far {sta_pin [lindex $entry 1]}]
-    puts [format "eco: clock net %s at %.3f ns, %d far registers on a clkbuf_8" [$net getName] $worst [llength $pins]]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $pins \
-        -location [list [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]] \
-        -buffer_name eco_clock -net_name eco_clock_net
-    incr split
-}
-
 # Antennas that two diode rounds left
 # A long met4 run into a register's 0.126 um2 D pin that already carries a
 # diode stood 30% over its limit (run r13), and a second diode raises the
@@ -137,13 +100,8 @@ if {[check_antennas -report_file $reports/5_2_antennas_before.rpt]} {
         incr guarded
     }
 }
-puts "eco: $buffered nets buffered at the driver, $split clock leaves split, $guarded antenna pins buffered"
+puts "eco: $buffered nets buffered at the driver, $guarded antenna pins buffered"
 
-# Hold with the new clock buffers
-# A new estimate inside the incremental global route stops with EST-0104, so
-# the new buffers count with their own delay and the extracted wires.
-detailed_placement
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
 detailed_placement
 
 # Wires of every net whose pins were added, resized or moved
