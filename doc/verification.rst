@@ -261,8 +261,8 @@ Own checks, last run
 --------------------
 
 ``make -k own-checks`` (the floorplan checks, ``scan-sim``, ``scan-sim-top``, ``xcheck``,
-``targets`` and ``flat-timing``) ran on the signed-off controller (r10) and the routed top (r13),
-in 4.7 minutes. Each check has a fault target (``make own-faults``) that feeds it a bad input.
+``targets`` and ``flat-timing``) ran on the signed-off controller (r10) and the routed top (r15,
+r13 with its ECO). Each check has a fault target (``make own-faults``) that feeds it a bad input.
 
 .. list-table::
    :header-rows: 1
@@ -287,14 +287,14 @@ in 4.7 minutes. Each check has a fault target (``make own-faults``) that feeds i
    * - ``targets``
      - pass
      - 41 rows from the final databases; the top's clock figures come from its own timing of
-       ``6_final.odb``, and its clk insertion delay at ss (mean 5.54 ns, 2.27 to 6.49 ns over
+       ``6_final.odb``, and its clk insertion delay at ss (mean 5.53 ns, 2.25 to 6.48 ns over
        3,065 registers) counts the controllers' clock pins, which the tree reaches about 3.2 ns
        early so that their own insertion delay lands their flops level with the top's
    * - ``flat-timing``
      - pass
      - 96 rows. Both final netlists, the routed wires extracted with the kit's maximum rules
        (ss) and minimum rules (ff), every loaded driver annotated, one session per mode and
-       corner. Setup +0.156 ns at ss and hold +0.028 ns at ff in every mode, every path across
+       corner. Setup +0.145 ns at ss and hold +0.028 ns at ff in every mode, every path across
        the partition boundary, and every controller budget in all four contexts (the table in
        "Controller budgets in the four contexts" of the integration notes). The controllers'
        registers are clocked 0.11 ns (ss) and 0.05 ns (ff) after the top's. On the r09 layout,

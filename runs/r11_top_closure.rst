@@ -251,3 +251,40 @@ The ten worst setup paths at ss in r13's sign-off run::
      - 9.19 mm2
      - 8.50 mm2
      - 8.50 mm2
+
+ECO on the routed database (r14, r15)
+-------------------------------------
+
+The last misses of r13 are fixed by a scripted stage on ``5_route.odb``
+(``flow/smem/eco.tcl``, ``make top`` runs it ahead of the final stage). It reads the kit's
+maximum-rule parasitics, extracted in a session of their own (``eco_extract.tcl``): extracted
+inside the ECO's session, the routed wires came back in a form that the detailed router refused
+(``DRT-1010``, non-orthogonal wires on nets that the ECO never touched). It then gives a signal
+net within 0.1 ns of the slew limit a ``buf_8`` beside its driver (three nets in the crossbar,
+among them the one at 1.581 ns), puts a ``buf_4`` in front of an antenna pin whose net already
+carries a diode (the ``buf_4``'s 0.25 um2 gate takes the run), routes the touched nets again and
+runs two diode rounds. The stage takes 6 minutes.
+
+r14 also gave the far half of the BIST engine's clock leaf a ``clkbuf_8`` and repaired hold
+after it. Its sign-off run passed antenna and electrical, but the split left 5 clock pins over
+the limit at up to 194.7 ps at tt, and flat timing failed the controllers' output setup budget by
+1 ps (8.001 of 8.0 ns at ``u_bank3/scan_out[3]``). The run was stopped before DRC, and the clock
+split and the hold repair were taken out.
+
+r15 is r13 with the ECO as committed: 35 nets routed again, 0 router markers, no antenna net
+left, setup +0.145 ns at ss by the ECO's own extraction. ``make own-checks`` passed every row,
+flat timing 96 of 96 (setup +0.145 ns at ss, hold +0.028 ns at ff, tightest budget 7.896 of
+8.0 ns).
+
+``signoff run signoff/smem.toml --record`` on r15 (24 minutes) ended::
+
+    SIGNOFF FAIL smem (not signed off): 27 passed; failed: antenna, electrical; open: clocks
+
+It passed DRC, LVS, slack (setup +0.151 ns at ss, hold +0.027 ns at ff), port skew and the rest,
+with power at 165.84 mW. Antenna and electrical failed only because their r13 rows in
+``signoff/pending`` no longer matched a miss ("nothing fails under the pending row: remove the
+row"); the rows are gone. The one miss left is the clock slew at tt: 10 pins, worst 165.4 ps at
+``u_bist_engine/op_data[30]``, as in r13.
+With the rows removed, ``signoff run signoff/smem.toml --only antenna,electrical,clocks`` ended::
+
+    SIGNOFF PARTIAL smem (not signed off): 2 passed; open: clocks

@@ -13,3 +13,5 @@ r09,smem,GDS and sign-off (27 passed; clocks and electrical failed; antenna open
 r11,smem,GDS and sign-off (27 passed; clocks failed; antenna and electrical open),+0.168,0,+0.005,0,0 router markers; DRC and LVS clean,8504500 (die),r11_top_closure.rst
 r12,smem,GDS and sign-off (26 passed; slack and clocks failed),-0.028,-0.038,+0.040,0,0 router markers; DRC and LVS clean,8504500 (die),r11_top_closure.rst
 r13,smem,GDS and sign-off (27 passed; clock slew at tt failed; antenna and electrical open),+0.160,0,+0.025,0,0 router markers; DRC and LVS clean,8504500 (die),r11_top_closure.rst
+r14,smem,ECO with a clock-leaf split (sign-off stopped before DRC; 5 clock pins at 194.7 ps),,,,0,0 router markers,8504500 (die),r11_top_closure.rst
+r15,smem,ECO on r13: GDS and sign-off (27 passed; clock slew at tt open),+0.151,0,+0.027,0,0 router markers; DRC and LVS clean,8504500 (die),r11_top_closure.rst

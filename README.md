@@ -11,7 +11,7 @@ macro and both macro ports.
 
 <img src="doc/images/smem_routed.png" alt="smem routed" width="260"> <img src="doc/images/smem_bank_routed.png" alt="smem_bank routed" width="160">
 
-Left: the top as routed (r13), from `build/top/6_final.odb` by `flow/smem/image.tcl`: the four
+Left: the top as routed (r15), from `build/top/6_final.odb` by `flow/smem/image.tcl`: the four
 controllers in their four orientations around the 800 um center column, and its logic and wires
 between the ports (south edge) and the controllers' pin groups near the die center. Right: one bank
 controller as routed (r10), from `build/bank/6_final.odb` by `flow/smem_bank/image.tcl`: both
@@ -21,37 +21,39 @@ gap and the logic.
 
 ## Targets and measured figures
 
-Figures come from the runs named in the last column (records in `runs/`); the top's r13 was
-built from the flow of commit `8a39942`. The controller is signed off: `signoff run signoff/smem_bank.toml --record` ended
-`SIGNOFF PASS smem_bank: 28 passed` on its routed layout (r10). The top is not signed off:
-`signoff run signoff/smem.toml --record` on its routed layout (r13) ended
-`SIGNOFF FAIL smem (not signed off): 27 passed; failed: clocks; open: antenna, electrical`. Its
-three remaining misses stand in `signoff/pending` with their figures, and with them
-`--only antenna,electrical,clocks` reads OPEN for all three. Every figure that involves the macros
-rests on their typical-only timing views, so all timing here is an estimate, and the top's power
-counts each controller with the figure of its own run.
+Figures come from the runs named in the last column (records in `runs/`); the top's r15 was
+built from the flow of commit `a04af89`. The controller is signed off: `signoff run
+signoff/smem_bank.toml --record` ended `SIGNOFF PASS smem_bank: 28 passed` on its routed layout
+(r10). The top is not signed off. `signoff run signoff/smem.toml --record` on its routed layout
+(r15) ended `SIGNOFF FAIL smem (not signed off): 27 passed; failed: antenna, electrical; open:
+clocks`. Antenna and electrical failed there only on two rows of `signoff/pending` that no longer
+matched a miss; without them, `--only antenna,electrical,clocks` ended `SIGNOFF PARTIAL smem (not
+signed off): 2 passed; open: clocks`. The one miss left, the clock slew at tt, stands in
+`signoff/pending` with its figure. Every figure that involves the macros rests on their
+typical-only timing views, so all timing here is an estimate, and the top's power counts each
+controller with the figure of its own run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | setup slack at least 0 | bank +1.230 ns, top +0.160 ns (sign-off runs; the top times the controllers by their views); flat across both levels +0.156 ns | r10, r13 |
-| hold at ff, 50 ps uncertainty | hold slack at least 0 | bank +0.094 ns, top +0.025 ns (sign-off runs); flat across both levels +0.028 ns | r10, r13 |
-| scan shift, 25 MHz | setup slack at least 0 | met in the shift mode of both sign-off runs; flat +15.5 ns at ss | r10, r13 |
-| controller budgets | one set that holds in all four placed contexts | every group within its budget in flat timing, tightest 7.906 of 8.0 ns (output setup, ss) and 0.028 ns (input hold, ff) | r13 |
+| core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | setup slack at least 0 | bank +1.230 ns, top +0.151 ns (sign-off runs; the top times the controllers by their views); flat across both levels +0.145 ns | r10, r15 |
+| hold at ff, 50 ps uncertainty | hold slack at least 0 | bank +0.094 ns, top +0.027 ns (sign-off runs); flat across both levels +0.028 ns | r10, r15 |
+| scan shift, 25 MHz | setup slack at least 0 | met in the shift mode of both sign-off runs; flat +15.5 ns at ss | r10, r15 |
+| controller budgets | one set that holds in all four placed contexts | every group within its budget in flat timing, tightest 7.896 of 8.0 ns (output setup, ss) and 0.027 ns (input hold, ff) | r15 |
 | read latency, every bank | at most 8 cycles, spread 0 | 8 cycles, spread 0 | testbench test=latency |
 | peak rate | 4 accesses per cycle | 4.00 | testbench test=workload |
 | ten-operation march over every macro and port | at most 24,576 cycles | 20,488 cycles (March C-) | testbench test=march |
 | controller outline | 1:2 at 54% utilisation | 839.8 x 1679.6 um, 54% at the floorplan, 61% routed | r02, r10, RTL freeze |
-| channels between controllers | at most 40 um | 27.2 um | r13 |
-| layers | bank met1-met4 (met5 supply), top met1-met5 | both routed with 0 router markers, DRC and LVS clean | r10, r13 |
-| port registers | within 0.5 ns of the mean clock arrival | met at both levels | r10, r13 |
-| clock slew at registers | at most 150 ps at tt | bank met; top 10 pins over, worst 165.4 ps (one leaf of the BIST engine's tree) | r10, r13 |
-| slew and capacitance | Liberty and SDC limits | bank met; top one pin over (1.581 ns against 1.502 ns, 164.3 fF against 154.7 fF) | r10, r13 |
-| antenna | none | bank none; top 3 nets over | r10, r13 |
-| static IR drop | 1.5% per level | both pass the sign-off ir check (fed from every met5 pin, optimistic) | r10, r13 |
-| power | reported | bank 30.28 mW; top 165.84 mW with its four controllers | r10, r13 |
+| channels between controllers | at most 40 um | 27.2 um | r15 |
+| layers | bank met1-met4 (met5 supply), top met1-met5 | both routed with 0 router markers, DRC and LVS clean | r10, r15 |
+| port registers | within 0.5 ns of the mean clock arrival | met at both levels | r10, r15 |
+| clock slew at registers | at most 150 ps at tt | bank met; top 10 pins over, worst 165.4 ps (one leaf of the BIST engine's tree) | r10, r15 |
+| slew and capacitance | Liberty and SDC limits | met at both levels (the top's last pin over, 1.581 ns, fixed by the ECO stage) | r10, r15 |
+| antenna | none | none at either level | r10, r15 |
+| static IR drop | 1.5% per level | both pass the sign-off ir check (fed from every met5 pin, optimistic) | r10, r15 |
+| power | reported | bank 30.28 mW; top 165.84 mW with its four controllers | r10, r15 |
 | controller size | about 14,000 cells | 13,588 cells at depth 12 | r01, r10 |
-| top size | about 11,000 cells | 18,578 cells synthesised (plan corrected to about 18,000) | r03, r13 |
-| top die | set by die cost | 2,491.36 x 3,413.60 um (8.50 mm2), an 800 um center column sized from the routed demand, 10.8% of it covered by the top's 293,080 um2 of cells | r11, r13 |
+| top size | about 11,000 cells | 18,578 cells synthesised (plan corrected to about 18,000) | r03, r15 |
+| top die | set by die cost | 2,491.36 x 3,413.60 um (8.50 mm2), an 800 um center column sized from the routed demand, 10.8% of it covered by the top's 293,080 um2 of cells (r13) | r11, r13 |
 
 RTL freeze: commit `e9c1832`. The controller's standard-cell area at freeze is 135,185 um2
 (704,262 um2 with its two macros), and 54% utilisation gives the 1:2 outline of 839.8 x 1679.6 um,
@@ -60,16 +62,16 @@ RTL freeze: commit `e9c1832`. The controller's standard-cell area at freeze is 1
 ## Status
 
 Closed: the controller is signed off (r10). The top is routed to GDS with no router marker and
-passes DRC, LVS, levels, setup and hold, port skew and 27 sign-off checks in all (r13). Flat
-timing across both levels passes every mode at ss and ff, and every controller budget in all four
-placed contexts; the other own checks (floorplans, scan shift, four-state reset, targets) pass on
-the routed layouts (r13, `doc/verification.rst`). Every controller mutant is caught; one top
-mutant survives, shown harmless to the port unit's outputs by `make prove-port-head`.
+passes DRC, LVS, levels, setup and hold, port skew, antenna and electrical checks, 27 sign-off
+checks in all (r15). Flat timing across both levels passes every mode at ss and ff, and every
+controller budget in all four placed contexts; the other own checks (floorplans, scan shift,
+four-state reset, targets) pass on the routed layouts (r15, `doc/verification.rst`). Every
+controller mutant is caught; one top mutant survives, shown harmless to the port unit's outputs
+by `make prove-port-head`.
 
-Open, each with its figure in `signoff/pending`: 10 register clock pins over 150 ps at tt (one
-leaf of the BIST engine's gated tree), one pin over the slew and capacitance limits in the
-response crossbar, and 3 antenna nets at the top. No `make signoff` has yet run from a clean
-checkout on this flow, so release 1.0 is not declared.
+Open: 10 register clock pins over 150 ps at tt in one leaf of the BIST engine's gated tree
+(165.4 ps, `signoff/pending`), so the top is not signed off. No `make signoff` has yet run from a
+clean checkout on this flow, so release 1.0 is not declared.
 
 ## Building and testing
 
