@@ -307,7 +307,7 @@ The first flat run on routed data read the sign-off run's SPEF files merged into
 names. Reading them with ``read_spef -path`` per controller annotated fewer still. The script now
 extracts both levels itself with OpenRCX, whose SPEF the merge reads.
 
-The next flat run counted the top's port delays from a controller register. The helper that the
+The next flat run counted the top's port delays from a controller register. The procedure that the
 SDC sources takes the register nearest the mean clock arrival of all the registers that it can
 see. Flat, it sees the controllers' 18,872 clock pins beside the top's 3,061, so the mean fell
 from 11.44 ns to 9.84 ns at ss, and the reference became a capture register in ``u_bank3``.
@@ -315,7 +315,7 @@ Every input of the top then changed about 1.5 ns too early, and hold failed at t
 inputs. The specification's port budgets count from the top's clock as the top's own
 integration sees it, where the controllers are hard macros whose registers are not counted. The
 script now stops the clock at each controller's clock port while the top's SDC is read, so the
-helper picks the register that the top's sign-off run picks, and it times each mode and corner
+procedure picks the register that the top's sign-off run picks, and it times each mode and corner
 in a session of its own, as the sign-off run does. The controllers' budgets count from each
 controller's own register nearest its mean, which in every context is the register that the
 controller's sign-off run picks.

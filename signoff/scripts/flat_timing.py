@@ -195,7 +195,7 @@ foreach line [split $annotation "\n"] {
 # Top constraints
 # The top's port budgets count from the mean clock arrival at the top's own
 # registers, as in the top's sign-off run, where the controllers are hard macros
-# and their registers are left out. Read flat, the helper would also count the
+# and their registers are left out. Read flat, the procedure would also count the
 # controllers' registers, which the tree reaches about 1.9 ns earlier at ss, and
 # would pick one of them as the reference, 1.5 ns ahead of the top's own. So the
 # clock is stopped at each controller's clock port while the SDC is read, and let
@@ -261,7 +261,7 @@ foreach side {max min} {
 }
 
 # Each bank's own reference: its register nearest the mean clock arrival of its
-# registers, as the helper picks it in the bank's sign-off run, where the macros
+# registers, as the procedure picks it in the bank's sign-off run, where the macros
 # are left out. With ideal clocks the delays count from the clock edge itself.
 if {$tree} {
   set latencies [dict get [::clock_arrival::latencies $macro_cells] clk]
