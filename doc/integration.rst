@@ -281,6 +281,35 @@ on, rather than feed it from the edge alone. The block's own static IR-drop
 share is 3% per rail, counted from its straps, with each of the eight SRAM
 macros taken as 5 mW. The SoC's grid drop comes on top of that.
 
+The 3% is split evenly between the levels: 1.5% per rail for the top's grid
+and 1.5% for the controller's. Sign-off's drop analysis feeds each level over
+its met5 supply pins along their whole length (the entry points the figures
+assume): at the top, the met5 straps that cross the center column every
+54.4 um and those that run on over the controllers; in the controller, its
+own met5 straps. A SoC grid that touches the block at fewer points sees more
+drop than these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - Level (run)
+     - Limit per rail
+     - ``VPWR`` drop
+     - ``VGND`` drop
+   * - ``smem`` (r15)
+     - 1.5%
+     - 0.821% (14.8 mV)
+     - 0.526% (9.5 mV)
+   * - ``smem_bank`` (r10)
+     - 1.5%
+     - 0.073% (1.3 mV)
+     - 0.074% (1.3 mV)
+
+The two add up to at most 0.9% per rail against the 3% share. The SRAM
+macros' power is taken at 5 mW each, with typical-only views, so these drops
+are estimates.
+
 Hand-off views
 --------------
 
@@ -338,9 +367,15 @@ Test modes
 The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``.
 While ``test_mode`` is 1 every reset is taken straight from its pin, so the
 tester controls ``rst_n`` and ``rst_reg_n`` directly. Chains 0 to 15 run
-through the bank controllers and hold 1,178 or 1,179 flops each. The lengths
-of the top's chains 16 to 19 come from scan insertion and are given with the
-hand-off views.
+through the bank controllers and hold 1,178 or 1,179 flops each. The top's
+own chains 16, 17 and 18 hold 1,020, 1,020 and 1,021 flops, and chain 19,
+the ``clk_reg`` domain, 79 (``scan_stitch`` in the placement log of the
+routed top). A full load or unload therefore takes 1,179 shift cycles, 47.2
+us at the 40 ns shift period. Shift with ``test_mode`` and ``scan_en`` at 1
+and both clocks running at the same 40 ns period; capture with ``scan_en`` at
+0. ``make scan-sim-top`` shifts a pattern through all 20 chains of the placed
+netlists of both levels and compares it at ``scan_out`` (the routed netlists
+add only buffers and diodes, which it does not simulate).
 
 Key-on self-test
 ----------------
@@ -359,7 +394,10 @@ needs one write, a status poll and the reads of any failures.
 #. If ``FAIL`` (bit 2) is 1, read ``FAIL_COUNT`` (bits [12:8]) and
    ``MACRO_FAIL`` (bits [23:16]), then ``FAIL_LOG0`` (index 0x10) onward for
    as many records as ``FAIL_COUNT`` gives. ``OVERFLOW`` (bit 13) shows that
-   more failures were found than stored.
+   more failures were found than stored. Each record gives the SRAM, its port,
+   the row, the lane, the bank and the march element of one failing read; the
+   fields and a worked example of a stuck bit are in "Haskovo-SMEM ports and
+   registers", section Fail log.
 #. Initialise the memory. The contents of every tested bank are undefined
    after a run, and also after a run cut short by ``rst_n``.
 

@@ -135,7 +135,7 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_grt.odb $(call stamp,top_route,$(TOP_
 
 # ECO on the routed database
 $(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/5_route.odb \
-	    $(call stamp,top_eco,$(TOP_SETUP) flow/smem/eco_extract.tcl flow/smem/eco.tcl flow/smem/capture_hold.tcl)
+	    $(call stamp,top_eco,$(TOP_SETUP) flow/smem/eco_extract.tcl flow/smem/eco.tcl)
 	$(TOP_RUN) $(TOP_ROOT)/flow/smem/eco_extract.tcl > $(TOP_BUILD)/logs/5_2_eco_extract.log 2>&1; \
 	    status=$$?; tail -n 5 $(TOP_BUILD)/logs/5_2_eco_extract.log; exit $$status
 	$(TOP_RUN) $(TOP_ROOT)/flow/smem/eco.tcl > $(TOP_BUILD)/logs/5_2_eco.log 2>&1; \

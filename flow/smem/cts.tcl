@@ -45,6 +45,69 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -sink_clustering_enable -repair_clock_nets -apply_ndr none
 legalize
 
+# Far sinks
+# The tree builder splits a small tree's sinks among its leaf buffers by count,
+# not by place: in r13 and r15 it gave one register of the BIST engine's test
+# bus a leaf 363 um away, whose wire then took the leaf's clock slew to 165 ps
+# at tt. A register that lies more than 150 um from its leaf buffer, and under
+# half that from a sibling leaf buffer (same parent net, so the same level and
+# buffer of the tree), moves to the sibling.
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc manhattan {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc rehome_far_sinks {limit_um} {
+    set limit [expr {$limit_um * $::dbu}]
+    set siblings [dict create]
+    foreach net [$::block getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set buffer [$driver getInst]
+        if {![string match *__clkbuf_* [[$buffer getMaster] getName]]} continue
+        set input [[$buffer findITerm A] getNet]
+        if {$input eq "NULL"} continue
+        dict lappend siblings [$input getName] [list $net [inst_center $buffer]]
+    }
+    set moved 0
+    dict for {parent leaves} $siblings {
+        if {[llength $leaves] < 2} continue
+        foreach leaf $leaves {
+            lassign $leaf net own
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+                set inst [$iterm getInst]
+                if {![regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]]} continue
+                set at [inst_center $inst]
+                set distance [manhattan $at $own]
+                if {$distance <= $limit} continue
+                set best ""
+                set best_distance [expr {$distance / 2}]
+                foreach other $leaves {
+                    lassign $other other_net other_center
+                    if {$other_net eq $net} continue
+                    set d [manhattan $at $other_center]
+                    if {$d < $best_distance} {
+                        set best $other_net
+                        set best_distance $d
+                    }
+                }
+                if {$best eq ""} continue
+                puts [format "trees: %s moves from %s (%.0f um) to %s (%.0f um)" [$inst getName] \
+                    [$net getName] [expr {$distance / double($::dbu)}] [$best getName] \
+                    [expr {$best_distance / double($::dbu)}]]
+                $iterm disconnect
+                $iterm connect $best
+                incr moved
+            }
+        }
+    }
+    puts "trees: $moved far registers moved to a nearer sibling leaf"
+}
+rehome_far_sinks 150
+
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement

@@ -5,16 +5,21 @@ source $::env(TOP_ROOT)/flow/smem/setup.tcl
 read_db $::env(TOP_BUILD)/5_route.odb
 set ::clock_tree_built 1
 read_constraints
-source $::env(TOP_ROOT)/flow/smem/capture_hold.tcl
 set_routing_layers -signal met1-met5 -clock met3-met5
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(TOP_BUILD)/reports
 
-# Parasitics from the kit's slow extraction rules (eco_extract.tcl)
-foreach corner $corners {
-    read_spef -corner $corner $::env(TOP_BUILD)/5_2_eco_max.spef
+# Parasitics from the kit's extraction rules (eco_extract.tcl): maximum at
+# ss, minimum at ff, as sign-off reads them. The constraints are sign-off's:
+# the extra hold of the controllers' capture registers (capture_hold.tcl)
+# served their repair at global route and is left out here.
+proc read_parasitics {max min} {
+    foreach corner $::corners {
+        read_spef -corner $corner [expr {[string match ff_* $corner] ? $min : $max}]
+    }
 }
+read_parasitics $::env(TOP_BUILD)/5_2_eco_max.spef $::env(TOP_BUILD)/5_2_eco_min.spef
 report_slack "routed"
 report_check_types -max_slew -max_capacitance -violators > $reports/5_2_electrical_before.rpt
 
@@ -102,6 +107,43 @@ if {[check_antennas -report_file $reports/5_2_antennas_before.rpt]} {
 }
 puts "eco: $buffered nets buffered at the driver, $guarded antenna pins buffered"
 
+# Hold at ff
+# Detailed routing moves a few hold slacks by some picoseconds: r16 routed
+# one register path in the scheduler at -0.007 ns at ff (sign-off), where
+# global route had left it positive. An endpoint under 0.03 ns of hold at ff
+# gets a delay cell in front of its pin, provided that its setup slack at ss
+# keeps 0.5 ns beyond the cell's delay there (a dlygate4sd1 takes about
+# 0.55 ns at ss). Any other hold miss stops the stage.
+set ff_corner [lindex $corners [lsearch -glob $corners ff_*]]
+set ss_corner [lindex $corners [lsearch -glob $corners ss_*]]
+set delayed 0
+set hold_paths [find_timing_paths -path_delay min -corner $ff_corner -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max 0.03]
+if {[llength $hold_paths] > 100} {
+    error "eco: [llength $hold_paths] endpoints under 0.03 ns of hold at ff, too many for an ECO"
+}
+# The paths are read before any cell goes in, since an insertion frees them.
+set hold_ends [lmap path $hold_paths {list [get_property $path endpoint] [get_property $path slack]}]
+foreach end $hold_ends {
+    lassign $end pin hold
+    set name [get_full_name $pin]
+    if {[llength [get_ports -quiet $name]]} {
+        if {$hold < 0} { error [format "eco: hold %.3f ns at the port %s" $hold $name] }
+        puts [format "eco: hold %.3f ns at ff at the port %s, left" $hold $name]
+        continue
+    }
+    set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -corner $ss_corner] 0] slack]
+    if {$setup < 1.05} {
+        error [format "eco: hold %.3f ns at %s, but only %.3f ns of setup at ss for a delay cell" $hold $name $setup]
+    }
+    lassign [centre [sta::sta_to_db_pin $pin]] x y
+    puts [format "eco: hold %.3f ns at ff, setup %.3f ns at ss: a dlygate4sd1 in front of %s" $hold $setup $name]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd1_1 -load_pins [list $pin] \
+        -location [list $x $y] -buffer_name eco_hold -net_name eco_hold_net
+    incr delayed
+}
+puts "eco: $delayed hold endpoints delayed"
+
 detailed_placement
 
 # Wires of every net whose pins were added, resized or moved
@@ -137,8 +179,8 @@ save_stage 5_2_eco
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 write_spef $::env(TOP_BUILD)/5_2_eco_max.spef
-foreach corner $corners {
-    read_spef -corner $corner $::env(TOP_BUILD)/5_2_eco_max.spef
-}
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+write_spef $::env(TOP_BUILD)/5_2_eco_min.spef
+read_parasitics $::env(TOP_BUILD)/5_2_eco_max.spef $::env(TOP_BUILD)/5_2_eco_min.spef
 report_slack "after the ECO"
 report_check_types -max_slew -max_capacitance -violators > $reports/5_2_electrical.rpt
