@@ -34,16 +34,17 @@ test ci:
 	bash .ci/checks.sh
 
 # Release sign-off, outside CI: both levels to GDS, the sign-off command on
-# each with the release bars (nothing may stand open) and its figures written
-# to runs/signoff.csv, the project's own checks, then the hand-off views. The
-# top is a make of its own, so that it reads the controller's final views,
-# which don't exist when this one starts.
+# each with the release bars (nothing may stand open, and the figures must
+# agree with runs/signoff.csv), the project's own checks, then the hand-off
+# views. The sign-off command writes that record only in a run of its own
+# (signoff run CONFIG --record). The top is a make of its own, so that it
+# reads the controller's final views, which don't exist when this one starts.
 signoff:
 	$(MAKE) bank
 	$(MAKE) top
 	status=0; \
-	signoff run signoff/smem_bank.toml --release --record -j 8 || status=1; \
-	signoff run signoff/smem.toml --release --record -j 8 || status=1; \
+	signoff run signoff/smem_bank.toml --release -j 8 || status=1; \
+	signoff run signoff/smem.toml --release -j 8 || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status

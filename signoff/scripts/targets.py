@@ -18,7 +18,7 @@ LEVELS = {
                   "libraries": ["build/bank/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"],
                   "wire_rc": []},
     "smem": {"folder": "top", "sdc": "constraints/smem.sdc",
-             "libraries": ["build/top/views/smem_bank_{corner}.lib"],
+             "libraries": ["{bank_views}/smem_bank_{corner}.lib"],
              "wire_rc": ["set_wire_rc -signal -layer met3", "set_wire_rc -clock -layer met4"]},
 }
 
@@ -100,11 +100,24 @@ puts "SESSION DONE"
 """
 
 
+def bank_views():
+    # The controller's final views once they exist, as the top's flow reads
+    # them (flow/top.mk); before that, the views of its placed database.
+    final = "build/bank/views"
+    if all(os.path.isfile(f"{final}/smem_bank_{corner}.lib") for corner in CORNERS):
+        return final
+    return "build/top/views"
+
+
 def session(level, db, corner, mode, tree, extra_sdc, work, timeout):
     settings = LEVELS[level]
-    libraries = "\n".join(f"read_liberty {path.format(corner=corner)}" for path in settings["libraries"])
+    libraries = "\n".join(f"read_liberty {path.format(corner=corner, bank_views=bank_views())}"
+                          for path in settings["libraries"])
     spef = f"build/signoff/{level}/parasitics/{corner}.spef"
     if tree and os.path.isfile(spef):
+        # Sign-off's extraction serves only the layout that it was made from
+        if os.path.getmtime(spef) < os.path.getmtime(db):
+            raise RuntimeError(f"{spef} is older than {db}: run the sign-off command on this layout first")
         parasitics = f"read_spef {spef}"
     else:
         parasitics = "\n".join(["source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl"] + settings["wire_rc"]
@@ -205,6 +218,12 @@ def main():
                     jobs[(level, mode, corner, tree)] = pool.submit(session, level, db, corner, mode, tree,
                                                                     args.extra_sdc, args.work, args.timeout)
         results = {key: job.result() for key, job in jobs.items()}
+    for level, tree in (("smem_bank", bank_tree), ("smem", top_tree)):
+        folder = f"build/signoff/{level}/parasitics"
+        extracted = tree and all(os.path.isfile(f"{folder}/{corner}.spef") for corner in CORNERS)
+        source = f"sign-off's extraction in {folder}" if extracted else "estimated parasitics"
+        table.note(f"{level}: timed with {source}")
+    table.note(f"smem: the controllers timed by their views in {bank_views()}")
 
     for (level, mode, corner, tree), (latency, skew, pins) in sorted(results.items()):
         if tree:
