@@ -4,19 +4,19 @@ smem,bench_cycles,3046
 smem,bench_march_cycles,20488
 smem,bench_read_latency_cycles,8
 smem,bench_read_latency_spread_cycles,0
-smem,cell_area_um2,293190
+smem,cell_area_um2,293035
 smem,core_area_um2,8.39936e+06
 smem,die_area_um2,8.50451e+06
 smem,excepted_endpoints,1608
 smem,exceptions,12
-smem,hold_slack_ns,0.026534
+smem,hold_slack_ns,0.033022
 smem,max_delays_ns,103.333
 smem,period_ns,13.333
-smem,power_mw,165.839
-smem,setup_slack_ns,0.151434
+smem,power_mw,165.718
+smem,setup_slack_ns,0.241199
 smem,synth_cells,18578
 smem,timed_endpoints,26703
-smem,wire_length_um,3.48006e+06
+smem,wire_length_um,3.46773e+06
 smem_bank,bench_accesses_per_cycle,4
 smem_bank,bench_cycles,3046
 smem_bank,bench_march_cycles,20488
