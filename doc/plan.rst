@@ -685,8 +685,8 @@ Without regions, the routed r09 top's worst horizontal cut across the column
 (y = 1,550 um) crosses 1,283 vertical wires, with at most 958 on met2 and 384
 on met4 at any cut. After the global router's layer adjustments (met2 0.3,
 met4 0.1), a column W um wide offers W (0.7 / 0.46 + 0.9 / 0.92) = 2.5 W
-vertical tracks. We keep the worst cut at two thirds of them, which needs
-W >= 770 um, and take 800 um. At 800 and at 1,000 um the global route ended
+vertical tracks. Keeping the worst cut at two thirds of them needs
+W >= 770 um, so the column is 800 um. At 800 and at 1,000 um the global route ended
 with no overflow, with 3.85 and 3.99 m of wire, and setup at ss after
 placement repair was +0.337 and +0.285 ns (``runs/r11_top_closure.rst``).
 The die is 2,491.36 x 3,413.60 um (8.50 mm2, against 9.19 mm2 at 1,000 um).

@@ -3,7 +3,7 @@ Verification
 
 The design is checked at three levels: the Murphi models of the two protocols, the Python
 reference model with its tests, and two self-checking testbenches on the RTL and on the netlists.
-The sign-off command runs the testbenches, coverage, mutants and the gate-level runs; our own
+The sign-off command runs the testbenches, coverage, mutants and the gate-level runs; the project's own
 scripts in ``signoff/scripts/`` cover scan shift, the four-state reset check, flat timing and the
 targets that the command does not measure.
 
@@ -47,7 +47,7 @@ Required cases
 --------------
 
 The results are those of the last ``make sim`` run (all eighteen runs passed) unless the row names
-another run. A row that names a run we did not repeat says so.
+another run. A row that names a run that was not repeated says so.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +190,7 @@ Mutants
 -------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic at each
-level. We ran ``signoff run signoff/smem_bank.toml -j 2 --only lock,design,bench,coverage,mutants``
+level. The run was ``signoff run signoff/smem_bank.toml -j 2 --only lock,design,bench,coverage,mutants``
 and the same for ``signoff/smem.toml``, before and after the macro model's select checks.
 
 .. list-table::
@@ -237,7 +237,7 @@ At the top, both runs printed::
 
    note: survivor 109 (control): rtl/smem_port.sv:77: 'count == 2'd2' stuck at 1, in the logic of g_port[1].u_port.head_load
 
-This mutant stays a survivor, and we hold that no stimulus at the ports can expose it. With it, the
+This mutant stays a survivor: no stimulus at the ports can expose it, by the following argument. With it, the
 head register also loads when the port's only entry leaves and no request is accepted in that
 cycle (``count`` 1, ``head_pop``, no accept). ``count`` is 0 after that edge, so ``head_valid``
 is 0 and the loaded value is not a request. The next accepted request finds ``count`` at 0 and
@@ -261,8 +261,9 @@ Own checks, last run
 --------------------
 
 ``make -k own-checks`` (the floorplan checks, ``scan-sim``, ``scan-sim-top``, ``xcheck``,
-``targets`` and ``flat-timing``) ran on the signed-off controller (r10) and the routed top (r15,
-r13 with its ECO). Each check has a fault target (``make own-faults``) that feeds it a bad input.
+``targets`` and ``flat-timing``) ran in the release run r17, on the routed layouts of both levels
+after their sign-off runs. Each check has a fault target (``make own-faults``) that feeds it a bad
+input.
 
 .. list-table::
    :header-rows: 1
@@ -286,18 +287,21 @@ r13 with its ECO). Each check has a fault target (``make own-faults``) that feed
      - no control output unknown after reset (four-state Icarus run, 18 rows)
    * - ``targets``
      - pass
-     - 41 rows from the final databases; the top's clock figures come from its own timing of
-       ``6_final.odb``, and its clk insertion delay at ss (mean 5.53 ns, 2.25 to 6.48 ns over
-       3,065 registers) counts the controllers' clock pins, which the tree reaches about 3.2 ns
-       early so that their own insertion delay lands their flops level with the top's
+     - 41 rows from the final databases, timed with the sign-off run's extraction (the check
+       refuses parasitics older than the layout) and the controller's final views; its clk
+       insertion delay at ss (mean 5.56 ns, 2.31 to 6.48 ns over 3,065 registers) counts the
+       controllers' clock pins, which the tree reaches about 3.2 ns early so that their own
+       insertion delay lands their flops level with the top's. Until r16 the check timed the
+       top with the views of a placed controller from the session before (clk mean 5.53 ns in
+       r15); it now reads the views that the top's flow reads
    * - ``flat-timing``
      - pass
      - 96 rows. Both final netlists, the routed wires extracted with the kit's maximum rules
        (ss) and minimum rules (ff), every loaded driver annotated, one session per mode and
-       corner. Setup +0.145 ns at ss and hold +0.028 ns at ff in every mode, every path across
+       corner. Setup +0.240 ns at ss and hold +0.038 ns at ff in every mode, every path across
        the partition boundary, and every controller budget in all four contexts (the table in
        "Controller budgets in the four contexts" of the integration notes). The controllers'
-       registers are clocked 0.11 ns (ss) and 0.05 ns (ff) after the top's. On the r09 layout,
+       registers are clocked 0.13 ns (ss) and 0.06 ns (ff) after the top's. On the r09 layout,
        whose tree reached the controllers' registers 1.9 ns (ss) before the top's, the check
        failed the controllers' output hold and ``scan_in`` setup budgets, and on r11 (0.6 ns
        early) the output hold budget.

@@ -2,7 +2,7 @@ Queue depth from the first synthesis
 ====================================
 
 The bank's queue depth was left open in the plan (8 planned, 4 to 12 accepted) and is set from the
-first synthesis to the depth whose controller comes nearest 14,000 cells. We synthesised the bank
+first synthesis to the depth whose controller comes nearest 14,000 cells. The bank was synthesised
 at three depths with a plain Yosys mapping while the RTL was written, then at depths 8 and 12 with
 the ORFS synthesis of ``flow/smem_bank/config.mk`` (``make bank-synth``).
 

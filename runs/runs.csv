@@ -15,3 +15,5 @@ r12,smem,GDS and sign-off (26 passed; slack and clocks failed),-0.028,-0.038,+0.
 r13,smem,GDS and sign-off (27 passed; clock slew at tt failed; antenna and electrical open),+0.160,0,+0.025,0,0 router markers; DRC and LVS clean,8504500 (die),r11_top_closure.rst
 r14,smem,ECO with a clock-leaf split (sign-off stopped before DRC; 5 clock pins at 194.7 ps),,,,0,0 router markers,8504500 (die),r11_top_closure.rst
 r15,smem,ECO on r13: GDS and sign-off (27 passed; clock slew at tt open),+0.151,0,+0.027,0,0 router markers; DRC and LVS clean,8504500 (die),r11_top_closure.rst
+r16,smem,"far clock sinks re-homed, ECO hold pass: GDS and sign-off (31 passed)",+0.241,0,+0.033,0,0 router markers; DRC and LVS clean,8504506 (die),r16_release.rst
+r17,smem_bank and smem,"release run, make signoff from a clean checkout of 019254c (SIGNOFF PASS at both levels, release bars; own checks pass)",+1.230 (bank) / +0.241 (top),0,+0.094 (bank) / +0.033 (top),0,0 router markers; DRC and LVS clean,1410528 (bank die) / 8504506 (top die),r16_release.rst

@@ -11,49 +11,45 @@ macro and both macro ports.
 
 <img src="doc/images/smem_routed.png" alt="smem routed" width="260"> <img src="doc/images/smem_bank_routed.png" alt="smem_bank routed" width="160">
 
-Left: the top as routed (r15), from `build/top/6_final.odb` by `flow/smem/image.tcl`: the four
-controllers in their four orientations around the 800 um center column, and its logic and wires
-between the ports (south edge) and the controllers' pin groups near the die center. Right: one bank
-controller as routed (r10), from `build/bank/6_final.odb` by `flow/smem_bank/image.tcl`: both
-macros at the south end (`u_sram0` mirrored below `u_sram1`), the logic at the north end beside
-the pin edge (east), and the strip east of `u_sram1` that carries the nets between the macros'
-gap and the logic.
+Left: the top as routed in the release run (r17), from `build/top/6_final.odb` by
+`flow/smem/image.tcl`: the four controllers in their four orientations around the 800 um center
+column, and its logic and wires between the ports (south edge) and the controllers' pin groups
+near the die center. Right: one bank controller as routed (r10, which r17 rebuilt to the same
+layout), from `build/bank/6_final.odb` by `flow/smem_bank/image.tcl`: both macros at the south end
+(`u_sram0` mirrored below `u_sram1`), the logic at the north end beside the pin edge (east), and
+the strip east of `u_sram1` that carries the nets between the macros' gap and the logic.
 
 ## Targets and measured figures
 
-Figures come from the runs named in the last column (records in `runs/`); the top's r15 was
-built from the flow of commit `a04af89`. The controller is signed off: `signoff run
-signoff/smem_bank.toml --record` ended `SIGNOFF PASS smem_bank: 28 passed` on its routed layout
-(r10). The top is not signed off. `signoff run signoff/smem.toml --record` on its routed layout
-(r15) ended `SIGNOFF FAIL smem (not signed off): 27 passed; failed: antenna, electrical; open:
-clocks`. Antenna and electrical failed there only on two rows of `signoff/pending` that no longer
-matched a miss; without them, `--only antenna,electrical,clocks` ended `SIGNOFF PARTIAL smem (not
-signed off): 2 passed; open: clocks`. The one miss left, the clock slew at tt, stands in
-`signoff/pending` with its figure. Every figure that involves the macros rests on their
-typical-only timing views, so all timing here is an estimate, and the top's power counts each
-controller with the figure of its own run.
+Figures come from the release run r17 (`runs/r16_release.rst`): `make signoff` from a clean
+checkout of commit `019254c`, with `build/` empty and 8 threads, which built both levels to GDS and
+ended `SIGNOFF PASS smem_bank` and `SIGNOFF PASS smem` under the release bars, with every own check
+passing. The controller's layout of r17 is the same as that of r10 (equal DEF), and the top's the
+same as that of r16. Every figure that involves the macros rests on their typical-only timing
+views, so all timing here is an estimate, and the top's power counts each controller with the
+figure of its own run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | setup slack at least 0 | bank +1.230 ns, top +0.151 ns (sign-off runs; the top times the controllers by their views); flat across both levels +0.145 ns | r10, r15 |
-| hold at ff, 50 ps uncertainty | hold slack at least 0 | bank +0.094 ns, top +0.027 ns (sign-off runs); flat across both levels +0.028 ns | r10, r15 |
-| scan shift, 25 MHz | setup slack at least 0 | met in the shift mode of both sign-off runs; flat +15.5 ns at ss | r10, r15 |
-| controller budgets | one set that holds in all four placed contexts | every group within its budget in flat timing, tightest 7.896 of 8.0 ns (output setup, ss) and 0.027 ns (input hold, ff) | r15 |
+| core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | setup slack at least 0 | bank +1.230 ns, top +0.241 ns (sign-off runs; the top times the controllers by their views); flat across both levels +0.240 ns | r17 |
+| hold at ff, 50 ps uncertainty | hold slack at least 0 | bank +0.094 ns, top +0.033 ns (sign-off runs); flat across both levels +0.038 ns | r17 |
+| scan shift, 25 MHz | setup slack at least 0 | met in the shift mode of both sign-off runs; top +13.87 ns at ss | r17 |
+| controller budgets | one set that holds in all four placed contexts | every group within its budget in flat timing, tightest 7.807 of 8.0 ns (output setup, ss) and 0.027 ns (input hold, ff) | r17 |
 | read latency, every bank | at most 8 cycles, spread 0 | 8 cycles, spread 0 | testbench test=latency |
 | peak rate | 4 accesses per cycle | 4.00 | testbench test=workload |
 | ten-operation march over every macro and port | at most 24,576 cycles | 20,488 cycles (March C-) | testbench test=march |
-| controller outline | 1:2 at 54% utilisation | 839.8 x 1679.6 um, 54% at the floorplan, 61% routed | r02, r10, RTL freeze |
-| channels between controllers | at most 40 um | 27.2 um | r15 |
-| layers | bank met1-met4 (met5 supply), top met1-met5 | both routed with 0 router markers, DRC and LVS clean | r10, r15 |
-| port registers | within 0.5 ns of the mean clock arrival | met at both levels | r10, r15 |
-| clock slew at registers | at most 150 ps at tt | bank met; top 10 pins over, worst 165.4 ps (one leaf of the BIST engine's tree) | r10, r15 |
-| slew and capacitance | Liberty and SDC limits | met at both levels (the top's last pin over, 1.581 ns, fixed by the ECO stage) | r10, r15 |
-| antenna | none | none at either level | r10, r15 |
-| static IR drop | 1.5% per level | both pass the sign-off ir check (fed from every met5 pin, optimistic) | r10, r15 |
-| power | reported | bank 30.28 mW; top 165.84 mW with its four controllers | r10, r15 |
-| controller size | about 14,000 cells | 13,588 cells at depth 12 | r01, r10 |
-| top size | about 11,000 cells | 18,578 cells synthesised (plan corrected to about 18,000) | r03, r15 |
-| top die | set by die cost | 2,491.36 x 3,413.60 um (8.50 mm2), an 800 um center column sized from the routed demand, 10.8% of it covered by the top's 293,080 um2 of cells (r13) | r11, r13 |
+| controller outline | 1:2 at 54% utilisation | 839.8 x 1679.6 um, 54% at the floorplan, 61% routed | r02, r17, RTL freeze |
+| channels between controllers | at most 40 um | 27.2 um | r17 |
+| layers | bank met1-met4 (met5 supply), top met1-met5 | both routed with 0 router markers, DRC and LVS clean | r17 |
+| port registers | within 0.5 ns of the mean clock arrival | met at both levels; top 0.376 ns at ss, 0 of 933 over | r17 |
+| clock slew at registers | at most 150 ps at tt | met at both levels; top 117.2 ps at worst | r17 |
+| slew and capacitance | Liberty and SDC limits | met at both levels | r17 |
+| antenna | none | none at either level | r17 |
+| static IR drop | 1.5% per level | top 0.82% (VPWR), bank 0.07%, both fed from every met5 pin (optimistic) | r17 |
+| power | reported | bank 30.28 mW; top 165.72 mW with its four controllers | r17 |
+| controller size | about 14,000 cells | 13,588 cells at depth 12 | r01, r17 |
+| top size | about 11,000 cells | 18,578 cells synthesised (plan corrected to about 18,000) | r03, r17 |
+| top die | set by die cost | 2,491.36 x 3,413.60 um (8.50 mm2), an 800 um center column sized from the routed demand, 10.8% of it covered by the top's 293,035 um2 of cells | r11, r17 |
 
 RTL freeze: commit `e9c1832`. The controller's standard-cell area at freeze is 135,185 um2
 (704,262 um2 with its two macros), and 54% utilisation gives the 1:2 outline of 839.8 x 1679.6 um,
@@ -61,17 +57,31 @@ RTL freeze: commit `e9c1832`. The controller's standard-cell area at freeze is 1
 
 ## Status
 
-Closed: the controller is signed off (r10). The top is routed to GDS with no router marker and
-passes DRC, LVS, levels, setup and hold, port skew, antenna and electrical checks, 27 sign-off
-checks in all (r15). Flat timing across both levels passes every mode at ss and ff, and every
-controller budget in all four placed contexts; the other own checks (floorplans, scan shift,
-four-state reset, targets) pass on the routed layouts (r15, `doc/verification.rst`). Every
-controller mutant is caught; one top mutant survives, shown harmless to the port unit's outputs
-by `make prove-port-head`.
+Release 1.0 is commit `019254c`, whose release run r17 gave every figure above. Both levels are
+signed off: `signoff run --release` ended `SIGNOFF PASS smem_bank: 30 passed` and `SIGNOFF PASS
+smem: 31 passed`, and `make own-checks` passed every row (floorplans, scan shift through all 20
+chains, the four-state reset run, the targets that `signoff` does not measure, and flat timing
+across both levels in every mode at ss and ff, 96 of 96 rows). `make handoff` in the same run wrote
+every hand-off view. The run took 128 minutes on 8 threads. `signoff/pending` is empty. The
+release bars compare each figure with the record in `runs/signoff.csv`; at commit `019254c` that
+held the top's figures of r15, which r17 matched within the bars' tolerances (setup +0.241 against
++0.151 ns, within 0.267 ns). The record now holds the figures of r16, equal to r17's, written by
+`signoff run signoff/smem.toml --record` on r16.
 
-Open: 10 register clock pins over 150 ps at tt in one leaf of the BIST engine's gated tree
-(165.4 ps, `signoff/pending`), so the top is not signed off. No `make signoff` has yet run from a
-clean checkout on this flow, so release 1.0 is not declared.
+Release 1.0 contains the RTL of both levels, the testbench and reference model, the constraints of
+each mode, both flows with their ECO stages, the sign-off configurations, the own checks, the
+hand-off scripts, and the documents under `doc/` (plan, ports and registers, design review,
+integration notes, verification).
+
+Open in release 1.0:
+- The SRAM macro has only a typical timing view, so every figure that rests on its timing (its
+  paths at ss and ff, the block's Liberty models, and the macros' power and IR drop) is an
+  estimate.
+- The IR drop is analysed with every met5 supply pin as an ideal source; the SoC's own grid drop
+  comes on top (`doc/integration.rst`).
+- One top mutant survives the testbench; `make prove-port-head` proves that it leaves the port
+  unit's outputs unchanged, and its effect on the scheduler is argued, not proved
+  (`doc/verification.rst`).
 
 ## Building and testing
 
@@ -86,7 +96,7 @@ OpenROAD-flow-scripts, KLayout, SymbiYosys, Python 3 with pytest, and the sign-o
 | `make model` | the Murphi models of the BIST ownership exchange and the scheduler |
 | `make bank-place`, `make top-place` | each level's flow through placement, outputs in `build/` |
 | `make bank`, `make top` | each level to GDS and its hand-off views; the top reads the controller's final views once they exist |
-| `make signoff` | the release run, outside CI: both levels to GDS, `signoff run` on each, the project's own checks (`make own-checks`) and the hand-off views |
+| `make signoff` | the release run, outside CI (about 130 minutes on 8 threads): both levels to GDS, `signoff run --release` on each, the project's own checks (`make own-checks`) and the hand-off views |
 | `make own-checks` | the project's own checks on the routed layouts: floorplan targets, scan shift through every chain, the four-state reset run, flat timing across both levels, the targets that `signoff` does not measure |
 | `make handoff` | the hand-off views of both levels into `build/handoff/` |
 | `make prove-port-head` | the SymbiYosys proof that the surviving top mutant leaves the port unit's outputs alone |
