@@ -68,7 +68,8 @@ held the top's figures of r15, which r17 matched within the bars' tolerances (se
 +0.151 ns, within 0.267 ns). The record now holds the figures of r16, equal to r17's, written by
 `signoff run signoff/smem.toml --record` on r16.
 
-Release 1.0 contains the RTL of both levels, the testbench and reference model, the constraints of
+The commits after `019254c` change no design, flow or check file: they bring the figures
+record, the documents and the pictures up to r17. Release 1.0 contains the RTL of both levels, the testbench and reference model, the constraints of
 each mode, both flows with their ECO stages, the sign-off configurations, the own checks, the
 hand-off scripts, and the documents under `doc/` (plan, ports and registers, design review,
 integration notes, verification).
@@ -79,6 +80,10 @@ Open in release 1.0:
   estimate.
 - The IR drop is analysed with every met5 supply pin as an ideal source; the SoC's own grid drop
   comes on top (`doc/integration.rst`).
+- Under the release bars only the top bench counts for the controller's mutants: 28 of 30 and 19
+  of 20 are caught there (93.3% and 95.0%, above the bars of 85% and 70%); mutants 10, 18 and 100,
+  in the reset and gating of the response valid bits of `smem_bank_read`, are caught only by the
+  bank bench.
 - One top mutant survives the testbench; `make prove-port-head` proves that it leaves the port
   unit's outputs unchanged, and its effect on the scheduler is argued, not proved
   (`doc/verification.rst`).
