@@ -52,6 +52,8 @@ step "top synthesis" make top-synth
 step "top early sign-off" signoff_early signoff/smem.toml build/top/1_synth.v
 step "bank floorplan targets" make check-floorplan
 step "floorplan check catches a fault" make check-floorplan-fault
+step "bank spare cells" make check-spares-placed
+step "spare check catches a fault" make check-spares-fault
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

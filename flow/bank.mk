@@ -35,7 +35,7 @@ $(BANK_BUILD)/2_floorplan.odb: $(BANK_BUILD)/1_synth.odb $(call stamp,bank_floor
 	$(BANK_TIME) $(BANK_OPENROAD) $(BANK_FLOW)/floorplan.tcl > $(BANK_BUILD)/2_floorplan.log 2>&1 \
 		|| (tail -20 $(BANK_BUILD)/2_floorplan.log; exit 1)
 
-$(BANK_BUILD)/3_place.odb: $(BANK_BUILD)/2_floorplan.odb $(call stamp,bank_place,$(BANK_COMMON) \
+$(BANK_BUILD)/3_place.odb: $(BANK_BUILD)/2_floorplan.odb $(call stamp,bank_place,$(BANK_COMMON) flow/common/spares.tcl \
 		$(BANK_FLOW)/place.tcl $(BANK_FLOW)/scan_stitch.tcl $(BANK_FLOW)/report.tcl $(BANK_FLOW)/image.tcl)
 	$(BANK_TIME) $(BANK_OPENROAD) $(BANK_FLOW)/place.tcl > $(BANK_BUILD)/3_place.log 2>&1 \
 		|| (tail -20 $(BANK_BUILD)/3_place.log; exit 1)
@@ -76,14 +76,15 @@ $(BANK_BUILD)/5_1_grt.odb: $(BANK_BUILD)/4_cts.odb \
 	BANK_DB=$< BANK_TREE=1 $(BANK_TIME) $(BANK_OPENROAD) $(BANK_FLOW)/global_route.tcl \
 		> $(BANK_BUILD)/5_1_grt.log 2>&1 || (tail -20 $(BANK_BUILD)/5_1_grt.log; exit 1)
 
-$(BANK_BUILD)/5_route.odb: $(BANK_BUILD)/5_1_grt.odb $(call stamp,bank_route,$(BANK_FLOW)/detail_route.tcl)
+$(BANK_BUILD)/5_route.odb: $(BANK_BUILD)/5_1_grt.odb $(call stamp,bank_route,$(BANK_FLOW)/detail_route.tcl flow/common/decap.tcl)
 	$(BANK_TIME) $(BANK_OPENROAD) $(BANK_FLOW)/detail_route.tcl > $(BANK_BUILD)/5_route.log 2>&1 \
 		|| (tail -20 $(BANK_BUILD)/5_route.log; exit 1)
 
 # Last repairs on the extracted routed database
 $(BANK_BUILD)/5_2_eco.odb: $(BANK_BUILD)/5_route.odb \
-		$(call stamp,bank_eco,$(BANK_COMMON) $(BANK_FLOW)/load.tcl $(BANK_FLOW)/eco.tcl $(BANK_FLOW)/port_clock.tcl)
-	BANK_DB=$< BANK_TREE=1 $(BANK_TIME) $(BANK_OPENROAD) $(BANK_FLOW)/eco.tcl > $(BANK_BUILD)/5_2_eco.log 2>&1 \
+		$(call stamp,bank_eco,$(BANK_COMMON) $(BANK_FLOW)/load.tcl $(BANK_FLOW)/eco.tcl $(BANK_FLOW)/port_clock.tcl \
+		flow/common/decap.tcl)
+	BANK_DB=$< BANK_TREE=1 BANK_DECAP_OUT=1 $(BANK_TIME) $(BANK_OPENROAD) $(BANK_FLOW)/eco.tcl > $(BANK_BUILD)/5_2_eco.log 2>&1 \
 		|| (tail -20 $(BANK_BUILD)/5_2_eco.log; exit 1)
 
 $(BANK_BUILD)/6_final.odb $(BANK_BUILD)/6_final.def $(BANK_BUILD)/6_final.v &: \

@@ -95,7 +95,7 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_BANK_LEF) \
 	    status=$$?; tail -n 25 $(TOP_BUILD)/logs/2_floorplan.log; exit $$status
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb \
-	    $(call stamp,top_place,$(TOP_SETUP) flow/smem/place.tcl flow/smem/scan_stitch.tcl \
+	    $(call stamp,top_place,$(TOP_SETUP) flow/smem/place.tcl flow/smem/scan_stitch.tcl flow/common/spares.tcl \
 	        flow/smem/layout_image.py)
 	mkdir -p $(TOP_BUILD)/logs
 	$(TOP_RUN) $(TOP_ROOT)/flow/smem/place.tcl > $(TOP_BUILD)/logs/3_place.log 2>&1; \
@@ -129,13 +129,13 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb \
 	$(TOP_RUN) $(TOP_ROOT)/flow/smem/global_route.tcl > $(TOP_BUILD)/logs/5_1_grt.log 2>&1; \
 	    status=$$?; tail -n 25 $(TOP_BUILD)/logs/5_1_grt.log; exit $$status
 
-$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_grt.odb $(call stamp,top_route,$(TOP_SETUP) flow/smem/route.tcl)
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_grt.odb $(call stamp,top_route,$(TOP_SETUP) flow/smem/route.tcl flow/common/decap.tcl)
 	$(TOP_RUN) $(TOP_ROOT)/flow/smem/route.tcl > $(TOP_BUILD)/logs/5_route.log 2>&1; \
 	    status=$$?; tail -n 25 $(TOP_BUILD)/logs/5_route.log; exit $$status
 
 # ECO on the routed database
 $(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/5_route.odb \
-	    $(call stamp,top_eco,$(TOP_SETUP) flow/smem/eco_extract.tcl flow/smem/eco.tcl)
+	    $(call stamp,top_eco,$(TOP_SETUP) flow/smem/eco_extract.tcl flow/smem/eco.tcl flow/common/decap.tcl)
 	$(TOP_RUN) $(TOP_ROOT)/flow/smem/eco_extract.tcl > $(TOP_BUILD)/logs/5_2_eco_extract.log 2>&1; \
 	    status=$$?; tail -n 5 $(TOP_BUILD)/logs/5_2_eco_extract.log; exit $$status
 	$(TOP_RUN) $(TOP_ROOT)/flow/smem/eco.tcl > $(TOP_BUILD)/logs/5_2_eco.log 2>&1; \

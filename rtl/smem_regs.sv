@@ -122,6 +122,25 @@ module smem_regs
     assign march[e] = element_q;
   end
 
+  // Revision straps
+  // ID[7:0] comes from one tie cell a bit, so that a respin on the metal
+  // layers can mark itself by moving that bit's wire from LO to HI or back.
+  logic [7:0] revision;
+
+  for (genvar b = 0; b < 8; b++) begin : g_revision
+    if (ID_VALUE[b]) begin : g_high
+      sky130_fd_sc_hd__conb_1 u_strap (
+        .HI (revision[b]),
+        .LO ()
+      );
+    end else begin : g_low
+      sky130_fd_sc_hd__conb_1 u_strap (
+        .HI (),
+        .LO (revision[b])
+      );
+    end
+  end
+
   // Read multiplexer
   always_comb begin
     read_value = '0;
@@ -133,7 +152,7 @@ module smem_regs
       read_value = {20'd0, march[hold_addr[2:0]]};
     end else begin
       case (hold_addr)
-        REG_ID:          read_value = ID_VALUE;
+        REG_ID:          read_value = {ID_VALUE[31:8], revision};
         REG_BIST_CTRL:   read_value = {24'd0, bist_banks, 4'd0};
         REG_BIST_STATUS: read_value = {8'd0, macro_fail, 2'd0, overflow, fail_count, 5'd0, fail, done, busy};
         REG_BIST_CYCLES: read_value = {16'd0, cycles};

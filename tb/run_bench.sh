@@ -17,7 +17,7 @@ build() {
   verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
     -Wno-ZERODLY --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
     -j 2 --top-module "$top" -Itb --Mdir "$build/$top" -o "$top" \
-    tb/sram_model.sv "$@" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
+    tb/sram_model.sv "$@" tb/conb_model.v "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
     > "$build/$top.build.log" 2>&1
   if [ ! -x "$build/$top/$top" ]; then
     grep -m 5 '%Error' "$build/$top.build.log"

@@ -10,6 +10,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(TOP_BUILD)/reports
 
+# The decap fill leaves while cells go in, and comes back ahead of the router
+source $::env(TOP_ROOT)/flow/common/decap.tcl
+remove_decap_fill
+
 # Parasitics from the kit's extraction rules (eco_extract.tcl): maximum at
 # ss, minimum at ff, as sign-off reads them. The constraints are sign-off's:
 # the extra hold of the controllers' capture registers (capture_hold.tcl)
@@ -166,6 +170,7 @@ global_route -end_incremental -congestion_report_file $reports/5_2_congestion.rp
 global_connect
 
 # Detailed route and antennas
+insert_decap_fill 2
 detailed_route -output_drc $reports/5_2_drc.rpt -droute_end_iter 20 -verbose 1
 for {set round 1} {$round <= 2} {incr round} {
     if {[check_antennas -report_file $reports/5_2_antennas_$round.rpt] == 0} break

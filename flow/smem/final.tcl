@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 read_constraints
 set reports $::env(TOP_BUILD)/reports
 
-# Fill and supplies
+# Plain fill in the sites that the decap fill left clear
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -verbose

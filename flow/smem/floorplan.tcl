@@ -279,4 +279,21 @@ puts "ports: $pin_count in $used_slots of $slot_count slots, [dbu_um [expr {$gap
 # Power grid
 source $::env(TOP_ROOT)/flow/smem/pdn.tcl
 
+# Revision straps
+# No repair may resize, buffer, merge or move the eight tie cells of ID[7:0].
+# global_connect skips a dont_touch cell, so they are marked after the grid.
+set straps 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match u_regs/g_revision*u_strap [$inst getName]]} {
+        $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} { [$iterm getNet] setDoNotTouch 1 }
+        }
+        incr straps
+    }
+}
+if {$straps != 8} {
+    error "floorplan: $straps revision straps, expected 8"
+}
+
 save_stage 2_floorplan

@@ -20,6 +20,19 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # (run r09).
 global_placement -density 0.3
 
+# Spare cells
+# A group within 200 um of every site takes about 45 groups. Two kinds
+# alternate: gates with a scan flop, and the cells of the routed ECO (a delay
+# cell for hold, clkbuf_8 for a slow clock leaf, a diode) with buf_8. No
+# group comes within 15 um of a controller's side, where its pin buffers
+# stand. A group with no register within 200 um (in the channels between the
+# controllers) takes the second kind: with spare flops out there the tree
+# builder spread the clk tree over the die's width, and a trial placement
+# missed setup by 0.17 ns at ss on the scheduler.
+source $::env(TOP_ROOT)/flow/common/spares.tcl
+place_spare_groups {{inv_2 inv_2 nand2_2 nor2_2 a21oi_2 buf_4 sdfrtp_4}
+    {nand2_2 nor2_2 mux2_2 buf_8 dlygate4sd1_1 clkbuf_8 diode_2}} 200 {15 0} 18 200
+
 # Scan chains
 source $::env(TOP_ROOT)/flow/smem/scan_stitch.tcl
 

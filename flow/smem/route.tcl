@@ -7,6 +7,10 @@ set ::clock_tree_built 1
 read_constraints
 set reports $::env(TOP_BUILD)/reports
 
+# Decap fill
+source $::env(TOP_ROOT)/flow/common/decap.tcl
+insert_decap_fill 2
+
 # Detailed route
 # Twenty passes bound the run; markers left after them stand in the report.
 set_routing_layers -signal met1-met5 -clock met3-met5

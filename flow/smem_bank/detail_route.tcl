@@ -4,6 +4,10 @@ read_db build/bank/5_1_grt.odb
 set_thread_count 8
 set_routing_layers -signal met1-met4 -clock met3-met4
 
+# Decap fill
+source flow/common/decap.tcl
+insert_decap_fill 2
+
 # The markers left at the SRAM pins stop falling after about eight passes
 # (230 at the tenth), and each later pass takes over ten minutes, so the
 # router stops at the tenth.

@@ -7,6 +7,8 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The decap fill left in load.tcl, and comes back ahead of the router
+
 # Parasitics from the kit's slow extraction rules
 # The wires that detour round the north macro are much longer than the
 # estimates of placement and repair took them for. In the first clean route a
@@ -245,6 +247,7 @@ foreach inst [$block getInsts] {
 puts "eco: $touched cells new, resized or moved, [llength $port_clock_changed] clock drivers changed"
 
 # Detailed route and antennas
+insert_decap_fill 2
 detailed_route -output_drc build/bank/5_2_drc.rpt -droute_end_iter 10 -verbose 1
 
 set rounds 0

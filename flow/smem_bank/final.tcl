@@ -2,7 +2,7 @@
 
 read_db build/bank/5_2_eco.odb
 
-# Plain fill only: decap cells added after routing can break spacing to wires
+# Plain fill in the sites that the decap fill left clear
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 check_placement
 global_connect

@@ -2,6 +2,13 @@
 
 source flow/common/libraries.tcl
 read_db $::env(BANK_DB)
+
+# The routed ECO takes the decap fill out before the estimate, which a cell
+# removed after it leaves inconsistent (EST-0104 at the next insert_buffer)
+if {[info exists ::env(BANK_DECAP_OUT)] && $::env(BANK_DECAP_OUT)} {
+  source flow/common/decap.tcl
+  remove_decap_fill
+}
 source flow/common/rc.tcl
 estimate_parasitics -placement
 

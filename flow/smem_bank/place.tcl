@@ -130,6 +130,17 @@ global_placement -timing_driven -routability_driven -density 0.42
 foreach flop $held {
   $flop setPlacementStatus PLACED
 }
+
+# Spare cells
+# A group within 100 um of every site takes about 65 groups. Two kinds
+# alternate: gates with a scan flop, and the cells that the routed ECO used
+# (buf_16 for long nets, clkbuf_16 for a slow clock leaf, a delay cell for
+# hold, a diode) with buf_4. No group comes within 15 um of a macro's north
+# or south face, where the capture flops stand. Runs of 13 um fit between the
+# taps of the 18 um channels west of the macros.
+source flow/common/spares.tcl
+place_spare_groups {{inv_2 nand2_2 nor2_2 a21oi_2 sdfrtp_4} {buf_4 buf_16 dlygate4sd1_1 clkbuf_16 diode_2}} \
+  100 {0 15} 13
 write_db build/bank/3_1_global.odb
 
 # Scan chains

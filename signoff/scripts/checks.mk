@@ -15,7 +15,8 @@ SCAN_TOP ?= smem_bank
 SCAN_CHAINS ?= 4
 
 .PHONY: check-floorplan check-floorplan-top check-floorplan-fault scan-sim scan-sim-top scan-sim-fault \
-	xcheck xcheck-fault targets targets-fault flat-timing flat-timing-fault own-checks own-faults
+	xcheck xcheck-fault targets targets-fault flat-timing flat-timing-fault own-checks own-faults \
+	check-spares check-spares-top check-spares-placed check-spares-fault
 
 # A bad input must fail with status 1 (not a crash) and on the row named by its pattern
 define expect_failure
@@ -124,9 +125,30 @@ flat-timing-fault:
 		--top-netlist $(CHECKS)/faults/flat/smem.v --top-spef-dir $(CHECKS)/faults/flat/smem \
 		--work $(CHECKS)/faults/flat,$(CHECKS)/faults/flat_timing.log,func ss_100C_1v60 parasitics .*FAIL)
 
+# Spare cells, decap fill and revision straps
+SPARE_CHECK := $(CHECK_TIME) $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/spare_check.py
+
+check-spares:
+	mkdir -p $(CHECKS)
+	$(SPARE_CHECK) --level bank --report $(CHECKS)/spares_bank.rpt
+
+check-spares-top:
+	mkdir -p $(CHECKS)
+	$(SPARE_CHECK) --level top --report $(CHECKS)/spares_top.rpt
+
+check-spares-placed:
+	mkdir -p $(CHECKS)
+	$(SPARE_CHECK) --level bank --placed-only --report $(CHECKS)/spares_bank_placed.rpt
+
+# A limit of 10 um, which the groups can't meet
+check-spares-fault:
+	mkdir -p $(CHECKS)/faults
+	$(call expect_failure,$(SPARE_CHECK) --level bank --placed-only --limit 10,$(CHECKS)/faults/spares.log,largest distance to a group, placed .*FAIL)
+
 # Every check runs even when an earlier one fails
 own-checks:
-	$(MAKE) -k check-floorplan check-floorplan-top scan-sim scan-sim-top xcheck targets flat-timing
+	$(MAKE) -k check-floorplan check-floorplan-top check-spares check-spares-top scan-sim scan-sim-top xcheck \
+		targets flat-timing
 
 own-faults:
-	$(MAKE) -k check-floorplan-fault scan-sim-fault xcheck-fault targets-fault flat-timing-fault
+	$(MAKE) -k check-floorplan-fault check-spares-fault scan-sim-fault xcheck-fault targets-fault flat-timing-fault
