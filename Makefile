@@ -39,14 +39,21 @@ test ci:
 # views. The sign-off command writes that record only in a run of its own
 # (signoff run CONFIG --record). The top is a make of its own, so that it
 # reads the controller's final views, which don't exist when this one starts.
+# The controller's sign-off runs beside the top's flow (6 and 8 threads), and
+# the own checks beside the hand-off views; the top's sign-off reads the
+# controller's report, so it waits for it.
 signoff:
 	$(MAKE) bank
-	$(MAKE) top
 	status=0; \
-	signoff run signoff/smem_bank.toml --release -j 8 || status=1; \
+	signoff run signoff/smem_bank.toml --release -j 6 > build/signoff_smem_bank.log 2>&1 & bank=$$!; \
+	$(MAKE) top || status=1; \
+	wait $$bank || status=1; \
+	cat build/signoff_smem_bank.log; \
 	signoff run signoff/smem.toml --release -j 8 || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k own-checks > build/own_checks.log 2>&1 & checks=$$!; \
 	$(MAKE) handoff || status=1; \
+	wait $$checks || status=1; \
+	cat build/own_checks.log; \
 	exit $$status
 
 clean:

@@ -31,7 +31,7 @@ global_placement -density 0.3
 # missed setup by 0.17 ns at ss on the scheduler.
 source $::env(TOP_ROOT)/flow/common/spares.tcl
 place_spare_groups {{inv_2 inv_2 nand2_2 nor2_2 a21oi_2 buf_4 sdfrtp_4}
-    {nand2_2 nor2_2 mux2_2 buf_8 dlygate4sd1_1 clkbuf_8 diode_2}} 200 {15 0} 18 200
+    {inv_2 nand2_2 nor2_2 mux2_2 buf_8 dlygate4sd1_1 clkbuf_8 diode_2}} 200 {15 0} 18 200
 
 # Scan chains
 source $::env(TOP_ROOT)/flow/smem/scan_stitch.tcl

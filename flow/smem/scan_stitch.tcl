@@ -106,6 +106,19 @@ proc order_chains {flops chains} {
                 lappend chain_flops [dict get $::second_stage [$inst getName]]
             }
         }
+        # A spare flop at the end of a chain would be a port register, whose
+        # clock sign-off holds within 0.5 ns of the mean: the last plain flop
+        # takes the end instead
+        if {[string match spare_* [[lindex $chain_flops end] getName]]} {
+            foreach inst [lreverse $chain_flops] {
+                set name [$inst getName]
+                if {![string match spare_* $name] && ![dict exists $::second_stage $name] && $name ni $::followers} {
+                    set chain_flops [lsearch -all -inline -not -exact $chain_flops $inst]
+                    lappend chain_flops $inst
+                    break
+                }
+            }
+        }
         # Nor does a chain start on a first stage, where scan_in would reach
         # it straight from the port: the first plain flop leads instead
         if {[dict exists $::second_stage [[lindex $chain_flops 0] getName]]} {

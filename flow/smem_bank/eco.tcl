@@ -8,6 +8,23 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # The decap fill left in load.tcl, and comes back ahead of the router
+source flow/common/decap.tcl
+
+# Room for an ECO cell at (x, y), in database units
+proc clear_decap_near {x y radius} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match decap_* [$inst getName]] || ![string match *__decap_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {abs(([$box xMin] + [$box xMax]) / 2 - $x) <= $radius && abs(([$box yMin] + [$box yMax]) / 2 - $y) <= $radius} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  return $removed
+}
 
 # Parasitics from the kit's slow extraction rules
 # The wires that detour round the north macro are much longer than the
@@ -214,11 +231,13 @@ estimate_parasitics -global_routing
 report_eco "global route after the strip buffers"
 
 # Repair on the global route
-# The slew margin is 30%, since the global route's estimate reads below the
-# extraction on these detours: at a margin of 20% one net from the gap to
-# the logic, driven by a buf_12, ended at 0.79 ns at ss once extracted.
+# The slew margin is 40%, since the global route's estimate reads below the
+# extraction on these detours, and the diodes of the antenna rounds below add
+# load: at a margin of 20% one net from the gap to the logic, driven by a
+# buf_12, ended at 0.79 ns at ss once extracted, and at 30% a repair buffer's
+# input net with a diode on it ended at 0.752 ns against 0.75.
 global_route -start_incremental
-repair_design -slew_margin 30 -cap_margin 20
+repair_design -slew_margin 40 -cap_margin 20
 
 # Port registers' clock arrival
 # The incremental global route keeps the parasitics of the nets that it
@@ -293,6 +312,7 @@ if {[check_antennas -report_file build/bank/5_2_antennas.rpt]} {
     }
     set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
     lassign [centre $iterm] x y
+    clear_decap_near $x $y [expr {10 * $dbu}]
     set diode [odb::dbInst_create $block $diode_master eco_diode_[incr added]]
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
@@ -303,8 +323,47 @@ if {[check_antennas -report_file build/bank/5_2_antennas.rpt]} {
   global_connect
   global_route -end_incremental
   detailed_route -output_drc build/bank/5_2_drc.rpt -droute_end_iter 10 -verbose 1
-  check_antennas -report_file build/bank/5_2_antennas.rpt
 }
+
+# A pin that still breaks the rule gets a buf_8 in front of it, whose larger
+# gate takes the long run. In r18 a met1 run into an output port's buf_2
+# stood at a side-area ratio of 527 against 400 with three diodes on the net,
+# since the diodes joined it above met1. The router's next pass moved two
+# other nets into the same fault, so this goes round up to three times. The
+# cell is made by hand, because insert_buffer stops with EST-0104 once decap
+# cells have been removed.
+set guard_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+set guarded 0
+for {set round 1} {$round <= 3 && [check_antennas -report_file build/bank/5_2_antennas.rpt]} {incr round} {
+  global_route -start_incremental
+  foreach entry [violating_pins build/bank/5_2_antennas.rpt] {
+    lassign $entry net_name pin_name
+    set net [$block findNet $net_name]
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    lassign [centre $iterm] x y
+    clear_decap_near $x $y [expr {10 * $dbu}]
+    set guard [odb::dbInst_create $block $guard_master eco_guard_[incr guarded]]
+    set guard_net [odb::dbNet_create $block eco_guard_net_$guarded]
+    $iterm disconnect
+    $iterm connect $guard_net
+    [$guard findITerm A] connect $net
+    [$guard findITerm X] connect $guard_net
+    $guard setLocation $x $y
+    $guard setPlacementStatus PLACED
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: a buf_8 in front of $pin_name on $net_name"
+  }
+  detailed_placement
+  global_connect
+  global_route -end_incremental
+  detailed_route -output_drc build/bank/5_2_drc.rpt -droute_end_iter 10 -verbose 1
+}
+set left [check_antennas -report_file build/bank/5_2_antennas.rpt]
+puts "eco: [llength [violating_pins build/bank/5_2_antennas.rpt]] pins break an antenna rule"
 
 # Router's markers
 set markers 0

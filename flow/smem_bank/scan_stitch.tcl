@@ -74,6 +74,25 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       lappend chain_flops [dict get $second_stage [$inst getName]]
     }
   }
+
+  # A spare flop at the end of a chain is a port register (its Q reaches
+  # scan_out through a buffer in every mode), and one in the corner beyond
+  # the south macro arrived 0.548 ns after the mean clock arrival. The last
+  # plain flop takes the end instead, and the first one the start.
+  set plain {}
+  foreach inst $chain_flops {
+    set name [$inst getName]
+    if {![string match spare_* $name] && ![dict exists $second_stage $name] && $name ni $followers} {
+      lappend plain $inst
+    }
+  }
+  if {[llength $plain]} {
+    set last [lindex $plain end]
+    set first [lindex $plain 0]
+    set chain_flops [lsearch -all -inline -not -exact $chain_flops $last]
+    lappend chain_flops $last
+    set chain_flops [linsert [lsearch -all -inline -not -exact $chain_flops $first] 0 $first]
+  }
   lappend order $chain_flops
 }
 
