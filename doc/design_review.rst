@@ -268,6 +268,75 @@ Found in integration
        checks.
      - The slack check of the top's sign-off run (r09)
 
+Review of the release 1.1 plan
+------------------------------
+
+The plan for release 1.1 (spare cells, decap fill and a revision on the
+metal layers) was reviewed against the requirements, release 1.0 and the
+sign-off command's help before the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 31 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Spares kept from every resize, buffer and removal, with the spare
+       flops also on the clock tree. The tree builder stops on a dont_touch
+       flop (ODB-0370), so the controller's tree stage and the ECO's clock
+       splits fail.
+     - high
+     - dont_touch on the spare gates, their tie cells and tie nets only. The
+       spare flops are placed fixed and otherwise left free.
+     - The tree stage's log of r18 with the 32 spare flops of the controller
+       and the 11 of the top on the tree (``runs/r18_spares_decap.rst``)
+   * - E2
+     - Spare flops with a tied clock and off the chains. The floorplan
+       check's row "flops on a chain" fails, and an unclocked register
+       reaches the timing checks. The controller's four chains held 1,178
+       or 1,179 flops against the limit of 1,200.
+     - high
+     - Spare flops are clocked and stitched into the chains, 32 in the
+       controller (chains of 1,186 and 1,187 flops) and 11 at the top, and
+       no chain starts or ends on one.
+     - ``check-floorplan`` and ``check-floorplan-top`` chain rows and
+       ``scan-sim`` and ``scan-sim-top`` with the spare flops on the chains
+       (r18 and the release run r19)
+   * - E3
+     - The release bars compare every figure with runs/signoff.csv, which
+       holds release 1.0's. Spares, ties and decap move cell area,
+       endpoints and wire length, so a release run ahead of a new record
+       can fail on release 1.0's figures.
+     - high
+     - Both levels are recorded with ``signoff run ... --record`` on the
+       1.1 build and that record is committed. ``make signoff`` then runs
+       from a clean checkout of that commit.
+     - The record runs of r18 ahead of the release run r19
+       (``runs/r18_spares_decap.rst``)
+   * - E4
+     - Revision straps in both levels. The controller has no register port,
+       so its straps would be read nowhere and swept, and new controller
+       outputs would change its pin order.
+     - medium
+     - Straps in the top only. A controller respin changes the top's GDS
+       too, so the top's ``ID`` marks either.
+     - ``test=regs`` reads ``ID`` on the netlist with the straps, in the
+       gatesim check of the top's sign-off runs (r18, r19)
+   * - E5
+     - The spare mix lacked the cells that this design's post-route fixes
+       used. A metal-only change adds no cell, and those fixes needed delay
+       cells for hold, clock buffers for slow leaves and diodes for
+       antennas.
+     - medium
+     - The groups carry delay cells, a clock buffer and diodes, guided by
+       the cells of the release 1.0 ECO stages.
+     - The spare mix set against the cells of r17's ECO stages (plan,
+       section Spare cells and decap fill)
+
 The remaining runs, ``test=workload`` and ``test=regs``, cover normal
 operation that no finding singled out. The workload run also gives the
 activity for power. The Python reference model ``model/smem_model.py``

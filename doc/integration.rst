@@ -311,6 +311,73 @@ The two add up to at most 0.9% per rail against the 3% share. The SRAM
 macros' power is taken at 5 mW each, with typical-only views, so these drops
 are estimates.
 
+Spare cells, decap and revision straps
+--------------------------------------
+
+Both levels carry spare cells for a fix on the metal layers alone. They stand
+in small groups, placed fixed after global placement, and every name begins
+with ``spare_NN_`` (``NN`` numbers the group). Each controller holds
+64 groups of two kinds that alternate over its rows, and the top
+holds 44 in the center column and the channels between the
+controllers. Every logic cell lies
+within 89.4 um of a controller group and within 186.0 um of a top
+group (``check-spares``, run r18).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Group
+     - Count
+     - Cells
+   * - Controller, kind A
+     - 32
+     - tie, ``inv_2``, ``nand2_2``, ``nor2_2``, ``a21oi_2``, ``sdfrtp_4``
+   * - Controller, kind B
+     - 32
+     - tie, ``buf_4``, ``buf_16``, ``dlygate4sd1_1``, ``clkbuf_16``,
+       ``diode_2``
+   * - Top, kind A
+     - 11
+     - tie, 2 ``inv_2``, ``nand2_2``, ``nor2_2``, ``a21oi_2``, ``buf_4``,
+       ``sdfrtp_4``
+   * - Top, kind B
+     - 33
+     - tie, ``inv_2``, ``nand2_2``, ``nor2_2``, ``mux2_2``, ``buf_8``,
+       ``dlygate4sd1_1``, ``clkbuf_8``, ``diode_2``
+
+Each group's ``conb_1`` (``spare_NN_tie``) drives ``spare_NN_lo``, which
+holds every input of the group's gates, its diode and its flop's ``D``, and
+``spare_NN_hi``, which holds the flop's ``RESET_B`` (kind A only). The gate outputs are
+open. A fix takes a gate into use by cutting its inputs from the tie net and
+wiring them and its output on the metal layers, and a hold fix does the same
+with the delay cell. The gates, tie cells and tie nets are dont_touch, so no
+repair has sized, buffered or removed them; a metal ECO must lift that
+setting for the cells that it uses. The spare flops are on the ``clk`` tree
+and in the scan chains already (``scan_en`` on ``SCE``, the chain on ``SCD``
+and ``Q``), so a flop taken into use needs only its ``D``, its reset and its
+``Q`` load rewired. A later frozen-layout check lists ``spare*`` as the cells
+that may change.
+
+The white space of both levels holds the kit's decap cells (``decap_3`` to
+``decap_12``), placed before detailed routing, about 1.73 nF in each
+controller and 8.66 nF at the top at tt. These capacitances come from
+ngspice runs of the kit's cell netlists (``flow/common/decap_cap.tsv``) and
+are estimates. Plain fill remains in the two sites kept clear beside each
+logic cell and in gaps under three sites, about 11% in each controller and 4% at the top of the white
+space. The hand-off netlists keep the decap cells, and leave out fill and
+taps.
+
+``ID[7:0]``, the revision (0x01), comes from eight tie cells in the register
+unit, ``u_regs/g_revision[b].g_high.u_strap`` for a bit at 1 and
+``u_regs/g_revision[b].g_low.u_strap`` for a bit at 0, each driving its bit
+from ``HI`` or ``LO`` with the other output open. A respin on the metal
+layers sets a new revision by moving each changed bit's wire to the other
+output of its own tie cell, one connection a bit. The controllers have no
+register, and a respin of a controller changes the top's GDS as well, so the
+top's ``ID`` marks a change at either level. ``ID`` reads 0x534D0001 in
+release 1.1.
+
 Hand-off views
 --------------
 

@@ -614,6 +614,95 @@ The top uses met1 rails and met4 and met5 straps, and its met5 straps continue
 the controllers'. The static IR-drop limit of 3% per rail is split, 1.5% in
 the controller and 1.5% at the top, with each macro taken as 5 mW.
 
+Spare cells and decap fill
+--------------------------
+
+A fault found after tape-out is fixed on the metal layers alone, and such a
+change can only rewire cells that are already there. Both levels therefore
+carry groups of spare cells, and their white space holds decap cells.
+
+The mix follows the fixes that this design's own routed ECO stages made in
+release 1.0 (run r17): the controller's ECO put a ``buf_16`` on 60 long nets
+round the north macro, split one slow clock net with a ``clkbuf_16`` and added
+a diode on an SRAM address net, and the top's ECO put three ``dlygate4sd1_1``
+in front of hold endpoints and a ``buf_4`` in front of an antenna pin. Those
+were fixes with the base layers open. A metal-only fix touches a handful of
+nets, so each kind of cell is spread over the die instead of matching those
+counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Group
+     - Count
+     - Cells
+   * - Controller, kind A
+     - 32
+     - ``conb_1`` (tie), ``inv_2``, ``nand2_2``, ``nor2_2``, ``a21oi_2``,
+       ``sdfrtp_4``
+   * - Controller, kind B
+     - 32
+     - ``conb_1`` (tie), ``buf_4``, ``buf_16``, ``dlygate4sd1_1``,
+       ``clkbuf_16``, ``diode_2``
+   * - Top, kind A
+     - 11
+     - ``conb_1`` (tie), 2 ``inv_2``, ``nand2_2``, ``nor2_2``, ``a21oi_2``,
+       ``buf_4``, ``sdfrtp_4``
+   * - Top, kind B
+     - 33
+     - ``conb_1`` (tie), ``inv_2``, ``nand2_2``, ``nor2_2``, ``mux2_2``,
+       ``buf_8``, ``dlygate4sd1_1``, ``clkbuf_8``, ``diode_2``
+
+That is 384 spare cells in each controller (1.93% of its other 19,893 cells
+in the r18 build) and 385 at the top, with 32 and 11 spare flops. The
+controller's four chains then hold 1,186 or 1,187 flops, under the limit of
+1,200. At the top a group takes a flop only where a register lies within
+200 um of it. Spare flops in the channels between the controllers, about
+1 mm from the column, spread the clk tree over the die's width, and a trial
+top missed setup by 0.172 ns at ss (``runs/r18_spares_decap.rst``).
+
+The spacing comes from the reach of a metal fix. A wire from a failing gate
+to a spare and back should stay short enough for the spare's drive, so every
+logic cell of the controller lies within about 100 um of a group, and every
+logic cell of the top within about 200 um. The groups cover every row, not
+just the logic as placed, because repair and the clock tree put buffers in
+channels that global placement leaves empty: with a cover of the placed
+logic alone, 145 repair buffers in the controller's channels beside the
+macros stood up to 257 um from a group. The flow bins the rows in 10 um
+squares and lays a hexagonal lattice over them whose nodes are the radius
+less half a bin's diagonal apart from every point (36 offsets tried, the one
+with the fewest nodes kept). A node at the edge of the rows moves to the
+middle of its bins. The controller needs 64 groups and the top
+44. Kinds A and B alternate along a snake through them. A group
+goes in the nearest rows with room, in runs of up to 18 um so that it fits
+the 18 um channels west of the controller's macros, at least 15 um from a
+controller macro's north and south faces (the capture-flop rows) and from a
+controller's sides at the top (the pin buffers). ``check-spares`` measures
+the largest distance on the placed and the final databases.
+
+Spares are created after global placement and placed fixed (``FIRM``). Every
+gate input, each flop's ``D`` and ``RESET_B`` and each diode hangs on the
+group's own ``conb_1`` (``spare_NN_lo`` and ``spare_NN_hi``), and the
+outputs are open. The gates, the tie cells and the tie nets are dont_touch.
+The spare flops are not, since a dont_touch sink stops the tree builder, so
+repair may resize them in place. Each is therefore a ``sdfrtp_4``, the
+largest of its family, because a fixed ``sdfrtp_1`` that repair grew to a
+``sdfrtp_4`` overlapped a tap in a trial placement of the top. They
+take ``scan_en`` and the unbuffered clock, and the stitcher puts them in the
+chains like any other scan flop, so a flop taken into use is scanned and
+clocked already. Every spare's name begins with ``spare_``.
+
+The decap fill goes in ahead of detailed routing. In each gap between cells
+the two sites next to a logic cell stay clear, and the rest takes the largest
+of ``decap_12``, ``8``, ``6``, ``4`` and ``3`` that fit. The routed ECO stages
+remove the decap before they place their cells and put it back before their
+own detailed route, and the two clear sites take the router's antenna
+diodes. Plain fill goes into the clear sites and gaps under three sites in
+the final stage. The decap capacitance comes from ``flow/common/decap_cap.py``,
+which runs the kit's SPICE netlists in ngspice (60.0 fF for a ``decap_12`` at
+tt).
+
 Main sizes and margins
 ----------------------
 
@@ -855,6 +944,14 @@ taps bring the floorplan's cell and macro area to 746,860 um2. At 54%
 utilisation, with the two macros counted, that fixes the controller's 1:2
 outline at 839.8 x 1679.6 um, a die area of 1,410,528 um2 (core
 1,384,400 um2). The outline is not changed by later layout work.
+
+One RTL change came after the freeze, for release 1.1. ``ID[7:0]`` (the
+revision, 0x01) had been folded into the register unit's read logic as a
+constant, so a respin on the metal layers could not change it. It now comes
+from eight ``conb_1`` tie cells in ``smem_regs``, one a bit, which the flow
+keeps as dont_touch, so that such a respin can mark itself by moving one
+connection a bit. ``ID`` still reads 0x534D0001, and function is unchanged
+(``runs/r18_spares_decap.rst``).
 
 Measured figures
 ----------------

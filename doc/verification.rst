@@ -260,9 +260,9 @@ scheduler reads the head fields only while ``head_valid`` is 1 rests on the read
 Own checks, last run
 --------------------
 
-``make -k own-checks`` (the floorplan checks, ``scan-sim``, ``scan-sim-top``, ``xcheck``,
-``targets`` and ``flat-timing``) ran in the release run r17, on the routed layouts of both levels
-after their sign-off runs. Each check has a fault target (``make own-faults``) that feeds it a bad
+``make -k own-checks`` (the floorplan checks, ``check-spares``, ``check-spares-top``,
+``scan-sim``, ``scan-sim-top``, ``xcheck``, ``targets`` and ``flat-timing``) ran in the release
+run r19, on the routed layouts of both levels after their sign-off runs. Each check has a fault target (``make own-faults``) that feeds it a bad
 input.
 
 .. list-table::
@@ -278,6 +278,9 @@ input.
    * - ``check-floorplan-top``
      - pass
      - 34 rows: orientations, channels (27.2 um), pins, layers, the 20 chains and their heads
+   * - ``check-spares``, ``check-spares-top``
+     - pass
+     - 17 and 21 rows: group spacing on the placed and final databases (89.4 and 186.0 um at worst against 100 and 200 um), share of cells, fixed placement, dont_touch, supplies, ties, open outputs, spare flops on chains and clocks, decap cells and capacitance, and at the top the eight revision straps reading 0x01
    * - ``scan-sim``, ``scan-sim-top``
      - pass
      - every chain of both placed netlists shifted with 0s and 1s held in the reset stages

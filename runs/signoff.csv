@@ -4,33 +4,33 @@ smem,bench_cycles,3046
 smem,bench_march_cycles,20488
 smem,bench_read_latency_cycles,8
 smem,bench_read_latency_spread_cycles,0
-smem,cell_area_um2,293035
+smem,cell_area_um2,296127
 smem,core_area_um2,8.39936e+06
 smem,die_area_um2,8.50451e+06
-smem,excepted_endpoints,1608
+smem,excepted_endpoints,1604
 smem,exceptions,12
-smem,hold_slack_ns,0.033022
+smem,hold_slack_ns,0.065515
 smem,max_delays_ns,103.333
 smem,period_ns,13.333
-smem,power_mw,165.718
-smem,setup_slack_ns,0.241199
-smem,synth_cells,18578
-smem,timed_endpoints,26703
-smem,wire_length_um,3.46773e+06
+smem,power_mw,169.922
+smem,setup_slack_ns,0.052564
+smem,synth_cells,18634
+smem,timed_endpoints,26734
+smem,wire_length_um,3.48823e+06
 smem_bank,bench_accesses_per_cycle,4
 smem_bank,bench_cycles,3046
 smem_bank,bench_march_cycles,20488
 smem_bank,bench_read_latency_cycles,8
 smem_bank,bench_read_latency_spread_cycles,0
-smem_bank,cell_area_um2,262911
+smem_bank,cell_area_um2,270760
 smem_bank,core_area_um2,1.38441e+06
 smem_bank,die_area_um2,1.41053e+06
 smem_bank,excepted_endpoints,0
 smem_bank,exceptions,2
-smem_bank,hold_slack_ns,0.094455
+smem_bank,hold_slack_ns,0.069524
 smem_bank,period_ns,13.333
-smem_bank,power_mw,30.2777
-smem_bank,setup_slack_ns,1.22985
+smem_bank,power_mw,31.2872
+smem_bank,setup_slack_ns,1.19815
 smem_bank,synth_cells,13588
-smem_bank,timed_endpoints,29244
-smem_bank,wire_length_um,1.34085e+06
+smem_bank,timed_endpoints,29340
+smem_bank,wire_length_um,1.37533e+06
