@@ -148,6 +148,50 @@ foreach end $hold_ends {
 }
 puts "eco: $delayed hold endpoints delayed"
 
+# Controller input budgets
+# A controller's budgets let an input change no earlier than its reference,
+# the mean clock arrival of its registers (bank_clock.tcl). The first 1.1 top
+# (r18) met every hold check, but flat timing found the test bus at
+# u_bank0/tbus[28] 28 ps ahead of that reference at ff, with 27 pins ahead of
+# it when counted at the controller's pin. An input that arrives less than
+# 0.05 ns after the reference at ff there gets a dlygate4sd1 between its pin
+# buffer and the pin, where setup at ss keeps 1.05 ns.
+set source [open $::env(TOP_BANK_CLOCK)]
+set inner [dict create]
+foreach line [split [string trim [read $source]] "\n"] {
+    lassign $line corner mean
+    dict set inner $corner $mean
+}
+close $source
+set budget_pins {}
+foreach bank [$block getInsts] {
+    if {[[$bank getMaster] getName] ne "smem_bank"} continue
+    set reference [expr {[get_property [get_pins [$bank getName]/clk] arrival_min_rise] + [dict get $inner $ff_corner]}]
+    foreach iterm [$bank getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} continue
+        set pin [sta_pin $iterm]
+        set early [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+        if {abs($early) > 1e6 || $early - $reference >= 0.05} continue
+        lappend budget_pins [list $pin [expr {$early - $reference}]]
+    }
+}
+set budgeted 0
+foreach entry $budget_pins {
+    lassign $entry pin usage
+    set name [get_full_name $pin]
+    set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -corner $ss_corner] 0] slack]
+    if {$setup < 1.05} {
+        error [format "eco: %s changes %.3f ns after its controller's reference at ff, but has only %.3f ns of setup at ss" \
+            $name $usage $setup]
+    }
+    lassign [centre [sta::sta_to_db_pin $pin]] x y
+    puts [format "eco: %s changes %.3f ns after its controller's reference at ff: a dlygate4sd1 in front of it" $name $usage]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd1_1 -load_pins [list $pin] \
+        -location [list $x $y] -buffer_name eco_budget -net_name eco_budget_net
+    incr budgeted
+}
+puts "eco: $budgeted controller inputs delayed for their hold budget"
+
 detailed_placement
 
 # Wires of every net whose pins were added, resized or moved
