@@ -305,7 +305,7 @@ sign-off command's help before the work began.
        no chain starts or ends on one.
      - ``check-floorplan`` and ``check-floorplan-top`` chain rows and
        ``scan-sim`` and ``scan-sim-top`` with the spare flops on the chains
-       (r18 and the release run r19)
+       (r18)
    * - E3
      - The release bars compare every figure with runs/signoff.csv, which
        holds release 1.0's. Spares, ties and decap move cell area,
@@ -315,8 +315,9 @@ sign-off command's help before the work began.
      - Both levels are recorded with ``signoff run ... --record`` on the
        1.1 build and that record is committed. ``make signoff`` then runs
        from a clean checkout of that commit.
-     - The record runs of r18 ahead of the release run r19
-       (``runs/r18_spares_decap.rst``)
+     - The record runs of r18 (``runs/r18_spares_decap.rst``). The release
+       run from a clean checkout of the commit that holds them is still to
+       be run.
    * - E4
      - Revision straps in both levels. The controller has no register port,
        so its straps would be read nowhere and swept, and new controller
@@ -325,7 +326,7 @@ sign-off command's help before the work began.
      - Straps in the top only. A controller respin changes the top's GDS
        too, so the top's ``ID`` marks either.
      - ``test=regs`` reads ``ID`` on the netlist with the straps, in the
-       gatesim check of the top's sign-off runs (r18, r19)
+       gatesim check of the top's sign-off runs of r18
    * - E5
      - The spare mix lacked the cells that this design's post-route fixes
        used. A metal-only change adds no cell, and those fixes needed delay

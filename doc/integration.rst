@@ -314,7 +314,10 @@ are estimates.
 Spare cells, decap and revision straps
 --------------------------------------
 
-Both levels carry spare cells for a fix on the metal layers alone. They stand
+This section describes the release 1.1 build (r18), which is signed off in
+the development build but not yet released; the figures elsewhere in these
+notes are release 1.0's. Both levels carry spare cells for a fix on the metal
+layers alone. They stand
 in small groups, placed fixed after global placement, and every name begins
 with ``spare_NN_`` (``NN`` numbers the group). Each controller holds
 64 groups of two kinds that alternate over its rows, and the top

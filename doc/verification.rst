@@ -260,9 +260,10 @@ scheduler reads the head fields only while ``head_valid`` is 1 rests on the read
 Own checks, last run
 --------------------
 
-``make -k own-checks`` (the floorplan checks, ``check-spares``, ``check-spares-top``,
-``scan-sim``, ``scan-sim-top``, ``xcheck``, ``targets`` and ``flat-timing``) ran in the release
-run r19, on the routed layouts of both levels after their sign-off runs. Each check has a fault target (``make own-faults``) that feeds it a bad
+``make -k own-checks`` (the floorplan checks, ``scan-sim``, ``scan-sim-top``, ``xcheck``,
+``targets`` and ``flat-timing``) ran in the release run r17 of release 1.0, on the routed layouts
+of both levels after their sign-off runs. The spare checks came with the 1.1 build r18, and their
+row is from r18. Each check has a fault target (``make own-faults``) that feeds it a bad
 input.
 
 .. list-table::

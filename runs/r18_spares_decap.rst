@@ -7,8 +7,8 @@ tape-out would have needed new base layers and no respin on the metal layers
 could mark itself. r18 builds both levels with spare cell groups, decap fill
 and eight revision straps, with ``make bank`` and then ``make top`` in the
 development build (8 threads), and records both levels with
-``signoff run ... --record``. The release run r19 repeats it from a clean
-checkout.
+``signoff run ... --record``. The release run, which repeats it from a clean
+checkout of the commit that holds that record, has not been run yet.
 
 RTL change after the freeze
 ---------------------------
@@ -95,6 +95,47 @@ pass), and ``xcheck`` passes (18 rows).
 The ECO of the top removed 194,365 decap cells before its edits and put back
 194,152 before its router, and the controller's 43,201 and 42,945; detailed
 routing ended with 0 markers at both levels.
+
+Controller input budgets
+------------------------
+
+With both levels signed off, ``make flat-timing`` on the r18 layouts failed
+6 of its 96 rows, the same in every mode::
+
+    func ff_n40C_1v95 bank inputs (408 ports) hold  -0.029 ns at u_bank0/tbus[28]  at least 0.000  FAIL
+
+Every hold check of the flat netlist passed; what failed is the controller's
+budget, which lets an input change no earlier than the controller's
+reference (the mean clock arrival of its registers). The test bus from the
+BIST engine reached ``u_bank0`` and ``u_bank1`` that much early, against
++0.027 ns in r17. Counted at the controller's pin, 27 inputs came before the
+reference and 40 less than 0.05 ns after it. The top's ECO now puts a
+``dlygate4sd1_1`` between the pin buffer and each controller input that
+arrives less than 0.05 ns after the reference at ff, where setup at ss keeps
+1.05 ns, and the top was rebuilt from its clock-tree stage.
+
+The rebuilt top's ECO delayed 27 inputs (``eco: 27 controller inputs
+delayed for their hold budget``), and ``make flat-timing`` then passed all 96
+rows::
+
+    func ss_100C_1v60 setup                         WNS 0.189 ns, g_port[2].u_port/count[1] to u_sched/g_order[2].order_q[53]
+    func ff_n40C_1v95 bank inputs (408 ports) hold  0.099 ns at u_bank0/tbus[42]  at least 0.000  pass
+
+Its sign-off run (``signoff run signoff/smem.toml --record``, stopped before
+its DRC step) failed the antenna check on three nets that the ECO's diode
+rounds had left, all after the longer reroute of the new cells::
+
+    fail nets: 3 nets break an antenna rule: net1362 on met1 at eco_guard4252/A (ratio 2179.74, at most 400.00),
+      net2021 on met2 at u_bist_engine/expected_1[9]$_DFF_P_/D (ratio 2745.10, at most 400.00),
+      net2980 on met2 at g_port[1].u_port/u_head_gate/u_cell/SCE (ratio 828.71, at most 400.00)
+
+A first try at the controller's remedy in the top's ECO (a ``buf_8`` in
+front of each pin still over the ratio, with the decap cleared within 10 um
+of it) stopped in legalisation (DPL-0036): two decap cells that the new
+buffers pushed aside found no room, since the fill leaves only two sites
+beside each logic cell. It is not in the flow. The top as built here therefore
+misses the antenna rule on those three nets, and ``runs/signoff.csv`` holds
+the first r18 top, whose sign-off run passed.
 
 Sign-off
 --------

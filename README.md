@@ -68,8 +68,9 @@ held the top's figures of r15, which r17 matched within the bars' tolerances (se
 +0.151 ns, within 0.267 ns). The record now holds the figures of r16, equal to r17's, written by
 `signoff run signoff/smem.toml --record` on r16.
 
-The commits after `019254c` change no design, flow or check file: they bring the figures
-record, the documents and the pictures up to r17. Release 1.0 contains the RTL of both levels, the testbench and reference model, the constraints of
+The commits up to `4e8c8b9` change no design, flow or check file: they bring the figures
+record, the documents and the pictures up to r17. The commits after it are the work on release
+1.1 (below), which is not released yet. Release 1.0 contains the RTL of both levels, the testbench and reference model, the constraints of
 each mode, both flows with their ECO stages, the sign-off configurations, the own checks, the
 hand-off scripts, and the documents under `doc/` (plan, ports and registers, design review,
 integration notes, verification).
@@ -88,6 +89,51 @@ Open in release 1.0:
   unit's outputs unchanged, and its effect on the scheduler is argued, not proved
   (`doc/verification.rst`).
 
+## Release 1.1, in progress
+
+Release 1.1 adds to release 1.0 what a metal-only fix after tape-out needs, and changes no
+function:
+- spare cell groups at both levels, placed fixed after global placement with every input on the
+  group's own tie cell: 64 groups (384 cells, 1.93% of the controller's cells) within 89.4 um of
+  every logic cell of each controller, and 44 groups (385 cells, 1.34%) within 186.0 um of every
+  logic cell of the top, with spare scan flops that are clocked and on the chains
+  (`doc/plan.rst`, Spare cells and decap fill; `doc/integration.rst`);
+- decap fill ahead of plain fill in the white space of both levels, 1.73 nF in each controller and
+  8.66 nF at the top at tt (estimates from ngspice runs of the kit's cells);
+- the revision `ID[7:0]` on eight tie cells at the top, one connection a bit on the metal layers,
+  still reading 0x534D0001;
+- `make check-spares` and `make check-spares-top`, the own checks of the spares' spacing, ties,
+  chains and supplies, the decap and the straps.
+
+The 1.1 build r18 (`runs/r18_spares_decap.rst`), made with `make bank` and `make top` in the
+development build, ended `SIGNOFF PASS smem_bank: 29 passed` and `SIGNOFF PASS smem: 30 passed`,
+and `runs/signoff.csv` holds its figures from `signoff run ... --record`. Against release 1.0:
+
+| figure | release 1.0 (r17) | 1.1 build (r18) |
+|---|---|---|
+| controller setup at ss / hold at ff | +1.230 / +0.094 ns | +1.198 / +0.070 ns |
+| top setup at ss / hold at ff | +0.241 / +0.033 ns | +0.053 / +0.066 ns |
+| controller power / top power | 30.28 / 165.72 mW | 31.29 / 169.92 mW |
+| top clock slew at tt, worst | 117.2 ps | 124.8 ps |
+
+The top's setup loss in that build sits on the same scheduler paths as in release 1.0, with 0.33 ns
+more clock skew against them. After the record, flat timing failed the controller's input hold
+budget at `u_bank0/tbus[28]` by 0.029 ns, so the top's ECO now delays each controller input that
+comes less than 0.05 ns after the controller's reference. The top rebuilt from its clock-tree stage
+passed flat timing in all 96 rows (setup +0.189 ns at ss, tightest input hold budget +0.099 ns at
+ff), but its sign-off run failed the antenna check on three nets that the ECO's diode rounds had left
+(`runs/r18_spares_decap.rst`).
+
+Still open for release 1.1:
+- the top's ECO needs a remedy for pins that the diodes leave over the antenna ratio, as the
+  controller's ECO has (a `buf_8` in front of the pin); a first try stopped in legalisation,
+  because the decap fill left no room for the cells that the new buffers pushed aside;
+- `runs/signoff.csv` holds the first r18 top, not the rebuilt one; the top must be recorded again
+  with `signoff run signoff/smem.toml --record` before the release run;
+- the release run, `make signoff` from a clean checkout of the commit that holds that record, has
+  not been run, so release 1.1 is not signed off and every 1.1 figure here is the development
+  build's.
+
 ## Building and testing
 
 The tools are the machine's: Yosys, Verilator, Icarus Verilog, OpenROAD and
@@ -96,13 +142,13 @@ OpenROAD-flow-scripts, KLayout, SymbiYosys, Python 3 with pytest, and the sign-o
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks (this is what CI runs): reference model tests, testbench, coverage and mutants at both levels, the bank flow through placement with its stage gate, early sign-off at both levels, the floorplan targets |
+| `make test` | the landing checks (this is what CI runs): reference model tests, testbench, coverage and mutants at both levels, the bank flow through placement with its stage gate, early sign-off at both levels, the floorplan targets, the spare cells as placed |
 | `make sim` | the eighteen testbench runs on the RTL, fifteen at the top and three at the bank (`tb/run_bench.sh`) |
 | `make model` | the Murphi models of the BIST ownership exchange and the scheduler |
 | `make bank-place`, `make top-place` | each level's flow through placement, outputs in `build/` |
 | `make bank`, `make top` | each level to GDS and its hand-off views; the top reads the controller's final views once they exist |
 | `make signoff` | the release run, outside CI (about 130 minutes on 8 threads): both levels to GDS, `signoff run --release` on each, the project's own checks (`make own-checks`) and the hand-off views |
-| `make own-checks` | the project's own checks on the routed layouts: floorplan targets, scan shift through every chain, the four-state reset run, flat timing across both levels, the targets that `signoff` does not measure |
+| `make own-checks` | the project's own checks on the routed layouts: floorplan targets, spare cells, decap and revision straps, scan shift through every chain, the four-state reset run, flat timing across both levels, the targets that `signoff` does not measure |
 | `make handoff` | the hand-off views of both levels into `build/handoff/` |
 | `make prove-port-head` | the SymbiYosys proof that the surviving top mutant leaves the port unit's outputs alone |
 
