@@ -698,7 +698,11 @@ the two sites next to a logic cell stay clear, and the rest takes the largest
 of ``decap_12``, ``8``, ``6``, ``4`` and ``3`` that fit. The routed ECO stages
 remove the decap before they place their cells and put it back before their
 own detailed route, and the two clear sites take the router's antenna
-diodes. Plain fill goes into the clear sites and gaps under three sites in
+diodes. The top's last stage before the final one (``eco_antenna.tcl``)
+handles a pin that the ECO's diode rounds leave over the antenna ratio: it
+takes the decap out, puts a ``buf_16`` in front of the pin (a diode beside
+a clock pin), legalises the new cells with every other cell locked, puts the
+decap back and routes again, for up to three rounds. Plain fill goes into the clear sites and gaps under three sites in
 the final stage. The decap capacitance comes from ``flow/common/decap_cap.py``,
 which runs the kit's SPICE netlists in ngspice (60.0 fF for a ``decap_12`` at
 tt).

@@ -135,16 +135,22 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_grt.odb $(call stamp,top_route,$(TOP_
 
 # ECO on the routed database
 $(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/5_route.odb \
-	    $(call stamp,top_eco,$(TOP_SETUP) flow/smem/eco_extract.tcl flow/smem/eco.tcl flow/common/decap.tcl)
+	    $(call stamp,top_eco,$(TOP_SETUP) flow/smem/eco_extract.tcl flow/smem/eco.tcl flow/smem/eco_procs.tcl flow/common/decap.tcl)
 	$(TOP_RUN) $(TOP_ROOT)/flow/smem/eco_extract.tcl > $(TOP_BUILD)/logs/5_2_eco_extract.log 2>&1; \
 	    status=$$?; tail -n 5 $(TOP_BUILD)/logs/5_2_eco_extract.log; exit $$status
 	$(TOP_RUN) $(TOP_ROOT)/flow/smem/eco.tcl > $(TOP_BUILD)/logs/5_2_eco.log 2>&1; \
 	    status=$$?; tail -n 25 $(TOP_BUILD)/logs/5_2_eco.log; exit $$status
 
+# Antenna rounds after the ECO, in a stage of their own
+$(TOP_BUILD)/5_3_antenna.odb: $(TOP_BUILD)/5_2_eco.odb \
+	    $(call stamp,top_antenna,$(TOP_SETUP) flow/smem/eco_antenna.tcl flow/smem/eco_procs.tcl flow/common/decap.tcl)
+	$(TOP_RUN) $(TOP_ROOT)/flow/smem/eco_antenna.tcl > $(TOP_BUILD)/logs/5_3_antenna.log 2>&1; \
+	    status=$$?; tail -n 25 $(TOP_BUILD)/logs/5_3_antenna.log; exit $$status
+
 # Final database
 # The stamp carries TOP_FINAL_FROM, so that a final view taken from another
 # stage's database is not mistaken for a current one.
-TOP_FINAL_FROM ?= 5_2_eco
+TOP_FINAL_FROM ?= 5_3_antenna
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v &: $(TOP_BUILD)/$(TOP_FINAL_FROM).odb \
 	    $(call stamp,top_final,$(TOP_SETUP) flow/smem/final.tcl,TOP_FINAL_FROM=$(TOP_FINAL_FROM))
 	TOP_FINAL_FROM=$(TOP_FINAL_FROM) $(TOP_RUN) $(TOP_ROOT)/flow/smem/final.tcl > $(TOP_BUILD)/logs/6_final.log 2>&1; \

@@ -1,6 +1,7 @@
 # ECO of the routed top level smem: the last slew and antenna misses
 
 source $::env(TOP_ROOT)/flow/smem/setup.tcl
+source $::env(TOP_ROOT)/flow/smem/eco_procs.tcl
 
 read_db $::env(TOP_BUILD)/5_route.odb
 set ::clock_tree_built 1
@@ -14,34 +15,16 @@ set reports $::env(TOP_BUILD)/reports
 source $::env(TOP_ROOT)/flow/common/decap.tcl
 remove_decap_fill
 
-# Parasitics from the kit's extraction rules (eco_extract.tcl): maximum at
-# ss, minimum at ff, as sign-off reads them. The constraints are sign-off's:
+# Parasitics from the kit's extraction rules (eco_extract.tcl). The
+# constraints are sign-off's:
 # the extra hold of the controllers' capture registers (capture_hold.tcl)
 # served their repair at global route and is left out here.
-proc read_parasitics {max min} {
-    foreach corner $::corners {
-        read_spef -corner $corner [expr {[string match ff_* $corner] ? $min : $max}]
-    }
-}
 read_parasitics $::env(TOP_BUILD)/5_2_eco_max.spef $::env(TOP_BUILD)/5_2_eco_min.spef
 report_slack "routed"
 report_check_types -max_slew -max_capacitance -violators > $reports/5_2_electrical_before.rpt
 
 # Cells as routed
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-proc centre {iterm} {
-    set box [$iterm getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
-}
-
-proc sta_pin {iterm} {
-    return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-}
-
+set before [placement_snapshot]
 global_route -start_incremental
 
 # Signal nets over the slew limit
@@ -70,38 +53,25 @@ foreach net [$block getNets] {
 # A long met4 run into a register's 0.126 um2 D pin that already carries a
 # diode stood 30% over its limit (run r13), and a second diode raises the
 # limit by little. A buf_4 beside the pin takes the run on its 0.25 um2 gate.
-proc violating_pins {path} {
-    set found {}
-    set net ""
-    set report [open $path]
-    while {[gets $report line] >= 0} {
-        set words [split [string trim $line]]
-        if {[lindex $words 0] eq "Net:"} {
-            set net [lindex $words end]
-        } elseif {[lindex $words 0] eq "Pin:" && $net ne ""} {
-            lappend found [list $net [lindex $words end-1]]
-            set net ""
-        }
-    }
-    close $report
-    return $found
-}
 set guarded 0
 if {[check_antennas -report_file $reports/5_2_antennas_before.rpt]} {
     foreach entry [violating_pins $reports/5_2_antennas_before.rpt] {
         lassign $entry net_name pin_name
-        set net [$block findNet $net_name]
-        set slash [string last / $pin_name]
-        set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-        if {$net eq "NULL" || $inst eq "NULL"} {
-            error "eco: antenna report names $net_name at $pin_name, which the database does not hold"
+        lassign [antenna_pin $entry] net iterm
+        # A clock pin is left to the antenna stage (eco_antenna.tcl), which
+        # gives it a diode. A buf_4 in front of a clock gate's CLK on
+        # clknet_1_1_0_clk left the timer of this session with no clock at the
+        # registers behind it: every controller input then read as early, and
+        # the budget step below stopped on a pin with no timed path.
+        if {[$net getSigType] eq "CLOCK"} {
+            puts "eco: $pin_name on the clock net $net_name is left to the antenna stage"
+            continue
         }
         set has_diode 0
         foreach iterm [$net getITerms] {
             if {[string match *__diode_* [[[$iterm getInst] getMaster] getName]]} { set has_diode 1 }
         }
         if {!$has_diode} continue
-        set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
         lassign [centre $iterm] x y
         puts "eco: a buf_4 in front of $pin_name on $net_name"
         insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [list [sta_pin $iterm]] \
@@ -179,7 +149,11 @@ set budgeted 0
 foreach entry $budget_pins {
     lassign $entry pin usage
     set name [get_full_name $pin]
-    set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -corner $ss_corner] 0] slack]
+    set paths [find_timing_paths -to $pin -path_delay max -corner $ss_corner]
+    if {![llength $paths]} {
+        error [format "eco: %s changes %.3f ns after its controller's reference at ff, and the timer finds no path to it" $name $usage]
+    }
+    set setup [get_property [lindex $paths 0] slack]
     if {$setup < 1.05} {
         error [format "eco: %s changes %.3f ns after its controller's reference at ff, but has only %.3f ns of setup at ss" \
             $name $usage $setup]
@@ -194,22 +168,7 @@ puts "eco: $budgeted controller inputs delayed for their hold budget"
 
 detailed_placement
 
-# Wires of every net whose pins were added, resized or moved
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-    }
-}
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "eco: [dict size $touched] nets to route again"
+puts "eco: [clear_moved_wires $before] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/5_2_congestion.rpt
 global_connect
 
@@ -221,15 +180,6 @@ for {set round 1} {$round <= 2} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
     detailed_route -output_drc $reports/5_2_drc_$round.rpt -droute_end_iter 20 -verbose 1
 }
+
 check_antennas -report_file $reports/5_2_antennas.rpt
 save_stage 5_2_eco
-
-# Extracted again, for the log
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-write_spef $::env(TOP_BUILD)/5_2_eco_max.spef
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
-write_spef $::env(TOP_BUILD)/5_2_eco_min.spef
-read_parasitics $::env(TOP_BUILD)/5_2_eco_max.spef $::env(TOP_BUILD)/5_2_eco_min.spef
-report_slack "after the ECO"
-report_check_types -max_slew -max_capacitance -violators > $reports/5_2_electrical.rpt
