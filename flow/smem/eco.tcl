@@ -68,8 +68,8 @@ if {[check_antennas -report_file $reports/5_2_antennas_before.rpt]} {
             continue
         }
         set has_diode 0
-        foreach iterm [$net getITerms] {
-            if {[string match *__diode_* [[[$iterm getInst] getMaster] getName]]} { set has_diode 1 }
+        foreach member [$net getITerms] {
+            if {[string match *__diode_* [[[$member getInst] getMaster] getName]]} { set has_diode 1 }
         }
         if {!$has_diode} continue
         lassign [centre $iterm] x y
@@ -182,4 +182,5 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 
 check_antennas -report_file $reports/5_2_antennas.rpt
+check_single_drivers
 save_stage 5_2_eco

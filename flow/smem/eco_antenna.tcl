@@ -82,6 +82,7 @@ puts "eco: $late_guards buf_16 guards and $late_diodes clock-pin diodes after th
 if {[check_antennas -report_file $reports/5_3_antennas.rpt]} {
     puts "eco: [llength [violating_pins $reports/5_3_antennas.rpt]] pins still break an antenna rule"
 }
+check_single_drivers
 save_stage 5_3_antenna
 
 # Extracted, for the log. The database is saved first: a detailed route after

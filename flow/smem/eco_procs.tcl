@@ -86,3 +86,23 @@ proc antenna_pin {entry} {
     }
     return [list $net $iterm]
 }
+
+# Every signal net keeps one driver. A buf_4 guard once took the driver's
+# own pin for its load (a loop variable had overwritten the pin), which left
+# five nets with two drivers; the stage passed, and only sign-off's
+# comparison with the RTL found it.
+proc check_single_drivers {} {
+    set bad {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set drivers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { incr drivers }
+        }
+        if {$drivers > 1} { lappend bad "[$net getName] ($drivers)" }
+    }
+    if {[llength $bad]} {
+        error "eco: [llength $bad] nets with more than one driver: [join [lrange $bad 0 9] {, }]"
+    }
+    puts "eco: every signal net has at most one driver"
+}
