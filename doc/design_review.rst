@@ -293,7 +293,8 @@ sign-off command's help before the work began.
      - dont_touch on the spare gates, their tie cells and tie nets only. The
        spare flops are placed fixed and otherwise left free.
      - The tree stage's log of r18 with the 32 spare flops of the controller
-       and the 11 of the top on the tree (``runs/r18_spares_decap.rst``)
+       and the 11 of the top on the tree (``runs/r18_spares_decap.rst``); the
+       release run r19 built both levels with them (``runs/r19_release_1_1.rst``)
    * - E2
      - Spare flops with a tied clock and off the chains. The floorplan
        check's row "flops on a chain" fails, and an unclocked register
@@ -305,7 +306,7 @@ sign-off command's help before the work began.
        no chain starts or ends on one.
      - ``check-floorplan`` and ``check-floorplan-top`` chain rows and
        ``scan-sim`` and ``scan-sim-top`` with the spare flops on the chains
-       (r18)
+       (r18, and the release run r19)
    * - E3
      - The release bars compare every figure with runs/signoff.csv, which
        holds release 1.0's. Spares, ties and decap move cell area,
@@ -315,9 +316,11 @@ sign-off command's help before the work began.
      - Both levels are recorded with ``signoff run ... --record`` on the
        1.1 build and that record is committed. ``make signoff`` then runs
        from a clean checkout of that commit.
-     - The record runs of r18 (``runs/r18_spares_decap.rst``). The release
-       run from a clean checkout of the commit that holds them is still to
-       be run.
+     - The record runs of r18 for the controller
+       (``runs/r18_spares_decap.rst``) and of r19 for the top
+       (``runs/r19_release_1_1.rst``), and the release run r19 from a clean
+       checkout of the commit that holds them, whose record checks passed at
+       both levels
    * - E4
      - Revision straps in both levels. The controller has no register port,
        so its straps would be read nowhere and swept, and new controller
@@ -326,7 +329,7 @@ sign-off command's help before the work began.
      - Straps in the top only. A controller respin changes the top's GDS
        too, so the top's ``ID`` marks either.
      - ``test=regs`` reads ``ID`` on the netlist with the straps, in the
-       gatesim check of the top's sign-off runs of r18
+       gatesim check of the top's sign-off runs of r18 and r19
    * - E5
      - The spare mix lacked the cells that this design's post-route fixes
        used. A metal-only change adds no cell, and those fixes needed delay

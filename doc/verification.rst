@@ -260,11 +260,10 @@ scheduler reads the head fields only while ``head_valid`` is 1 rests on the read
 Own checks, last run
 --------------------
 
-``make -k own-checks`` (the floorplan checks, ``scan-sim``, ``scan-sim-top``, ``xcheck``,
-``targets`` and ``flat-timing``) ran in the release run r17 of release 1.0, on the routed layouts
-of both levels after their sign-off runs. The spare checks came with the 1.1 build r18, and their
-row is from r18. Each check has a fault target (``make own-faults``) that feeds it a bad
-input.
+``make -k own-checks`` (the floorplan checks, the spare checks, ``scan-sim``, ``scan-sim-top``,
+``xcheck``, ``targets`` and ``flat-timing``) ran in the release run r19 of release 1.1, on the
+routed layouts of both levels after their sign-off runs. Each check has a fault target
+(``make own-faults``) that feeds it a bad input.
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +292,7 @@ input.
      - pass
      - 41 rows from the final databases, timed with the sign-off run's extraction (the check
        refuses parasitics older than the layout) and the controller's final views; its clk
-       insertion delay at ss (mean 5.56 ns, 2.31 to 6.48 ns over 3,065 registers) counts the
+       insertion delay at ss (mean 5.625 ns, 2.226 to 6.398 ns over 3,076 registers) counts the
        controllers' clock pins, which the tree reaches about 3.2 ns early so that their own
        insertion delay lands their flops level with the top's. Until r16 the check timed the
        top with the views of a placed controller from the session before (clk mean 5.53 ns in
@@ -302,10 +301,12 @@ input.
      - pass
      - 96 rows. Both final netlists, the routed wires extracted with the kit's maximum rules
        (ss) and minimum rules (ff), every loaded driver annotated, one session per mode and
-       corner. Setup +0.240 ns at ss and hold +0.038 ns at ff in every mode, every path across
+       corner. Setup +0.133 ns at ss and hold +0.062 ns at ff in every mode, every path across
        the partition boundary, and every controller budget in all four contexts (the table in
        "Controller budgets in the four contexts" of the integration notes). The controllers'
-       registers are clocked 0.13 ns (ss) and 0.06 ns (ff) after the top's. On the r09 layout,
+       registers are clocked level with the top's port registers (within 0.01 ns at ss and ff).
+       In the 1.1 build r18 the check failed the controllers' input hold budget at
+       ``u_bank0/tbus[28]`` by 0.029 ns, which the top's ECO now prevents. On the r09 layout,
        whose tree reached the controllers' registers 1.9 ns (ss) before the top's, the check
        failed the controllers' output hold and ``scan_in`` setup budgets, and on r11 (0.6 ns
        early) the output hold budget.

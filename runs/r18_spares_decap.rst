@@ -8,7 +8,8 @@ could mark itself. r18 builds both levels with spare cell groups, decap fill
 and eight revision straps, with ``make bank`` and then ``make top`` in the
 development build (8 threads), and records both levels with
 ``signoff run ... --record``. The release run, which repeats it from a clean
-checkout of the commit that holds that record, has not been run yet.
+checkout of the commit that holds that record, was not run in r18; it is r19
+(``runs/r19_release_1_1.rst``), after the top's antenna remedy.
 
 RTL change after the freeze
 ---------------------------

@@ -86,9 +86,59 @@ and 31 rows, 0 failed; flat setup +0.133 ns at ss
 hold budget +0.099 ns at ff (``u_bank0/tbus[42]``); 44 spare groups, 186.0 um at most from a
 logic cell, 8.661 nF of decap at tt (estimate), revision straps 0x01.
 
-Against release 1.0 (r17) the top's setup at ss is 0.107 ns lower (+0.134 against +0.241 ns),
-on the same paths from the port units into the scheduler's gated ``order_q`` registers, where
-r18 (``runs/r18_spares_decap.rst``) traced 0.33 ns more clock skew against them; hold at ff is
-0.024 ns higher (+0.057 against +0.033 ns).
+Against release 1.0 (r17) the top's setup at ss is 0.107 ns lower (+0.134 against +0.241 ns).
+The five worst paths of sign-off's ``timing/func/ss_100C_1v60/setup.rpt`` start at
+``g_port[2].u_port/count[1]`` and end in the scheduler's gated ``g_order[2].order_q`` registers
+and a shadow gate (+0.134 to +0.169 ns), the paths of r17 and r18. On the worst, the launching
+clock pin sits at 5.84 ns and the capturing one 0.91 ns earlier, through the gate
+``u_sched/g_order[2].u_order_gate`` on ``clkbuf_1_1_0_clk`` (r17: 5.63 ns and 0.61 ns earlier),
+so the clock takes 0.30 ns more from these paths than in r17, and the data path, 11.10 ns from
+clock pin to ``D``, is shorter by about 0.19 ns. As in r18 (``runs/r18_spares_decap.rst``), the
+tree builder split the ``clk`` registers, the spare flops among them, over other branches. Hold
+at ff is 0.024 ns higher (+0.057 against +0.033 ns).
 
-@@RELEASE@@
+The release run (r19)
+---------------------
+
+``make signoff`` from a clean clone of commit ``0a54baf`` with ``build/`` linked to an empty
+folder, 8 threads (the controller's sign-off at 6 beside the top's flow), 18:54 to 20:48
+(113 minutes, ``make signoff: 6802.65 s elapsed``), exit status 0.
+
+* Controller: the same DEF as the development build r18. ``signoff run signoff/smem_bank.toml
+  --release``::
+
+      SIGNOFF PASS smem_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  Setup +1.198 ns at ss, hold +0.070 ns at ff, power 31.29 mW, clock slew 124.0 ps at tt
+  (``spare_44_sdfrtp_4_1``, 0 of 4,746 pins over), port skew 0.358 ns at ss (0 of 558), IR drop
+  0.07%, DRC and LVS clean; the record check compared every figure with r18's record and passed.
+* Top: the same DEF as the development build above. ``signoff run signoff/smem.toml
+  --release``::
+
+      SIGNOFF PASS smem: 31 passed; not applicable: frozen, rebuilt, faults
+
+  Setup +0.134 ns at ss, hold +0.057 ns at ff, shift setup +14.13 ns at ss, clock slew
+  129.5 ps at tt, port skew 0.291 ns at ss on ``clk`` (0 of 932), power 169.95 mW, IR drop
+  0.84% (VPWR), antenna, DRC and LVS clean, and the record check passed against the record
+  above. Mutants as in release 1.0 (survivor 109).
+* ``make -k own-checks``: floorplan 36 and 34 rows, spares 17 and 21, scan shift 6 and 31,
+  four-state reset 18, targets 41, flat timing 96, 0 failed in each. Flat setup +0.133 ns at ss
+  and hold +0.062 ns at ff in every mode; tightest controller budgets 7.744 of 8.0 ns (output
+  setup at ss, ``u_bank3/scan_out[1]``) and 0.099 ns (input hold at ff, ``u_bank0/tbus[42]``).
+  Spares: controller 89.4 um and top 186.0 um at worst from a logic cell; decap 1.734 nF in each
+  controller and 8.661 nF at the top at tt (estimates), 89.1% and 96.0% of the white space;
+  revision straps 0x01. ``targets``: controller utilisation 61.5% routed, channels 27.2 um,
+  ``clk`` insertion delay at ss a mean of 5.625 ns (2.226 to 6.398 ns over 3,076 registers).
+* ``make handoff``: every view of both levels in ``build/handoff/``; the pin order of both
+  levels equals the committed ``doc/pin_order_*.csv`` (release 1.0's). Its timing summary
+  (``build/handoff/reports/summary.rpt``, own extraction), top rows::
+
+      smem      func  ss_100C_1v60  setup WNS    0.133 TNS      0.000  hold WNS    0.331 TNS      0.000
+      smem      func  ff_n40C_1v95  setup WNS    5.476 TNS      0.000  hold WNS    0.062 TNS      0.000
+      smem      shift ss_100C_1v60  setup WNS   14.131 TNS      0.000  hold WNS    0.331 TNS      0.000
+      smem_bank func  ss_100C_1v60  setup WNS    1.198 TNS      0.000  hold WNS    0.349 TNS      0.000
+      smem_bank func  ff_n40C_1v95  setup WNS    3.676 TNS      0.000  hold WNS    0.070 TNS      0.000
+
+Against release 1.0 (r17): controller setup -0.032 ns and hold -0.025 ns, top setup -0.107 ns
+(explained above) and hold +0.024 ns, power +1.01 mW (controller) and +4.23 mW (top), top clock
+slew 129.5 against 117.2 ps (limit 150 ps).
