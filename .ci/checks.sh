@@ -47,6 +47,7 @@ step "top function" signoff_only signoff/smem.toml lock,design,bench,coverage,mu
 step "bank flow through placement" make bank-place
 step "bank stage gate" make bank-gate
 step "bank stage gate catches a fault" make bank-gate-fault
+step "column cut script catches a fault" make top-column-cuts-fault
 step "bank early sign-off" signoff_early signoff/smem_bank.toml build/bank/3_place.odb
 step "top synthesis" make top-synth
 step "top early sign-off" signoff_early signoff/smem.toml build/top/1_synth.v

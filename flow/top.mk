@@ -172,3 +172,33 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_BANK_LEF) $(TOP_BANK_GD
 	    -rd tech_file=$(TOP_BUILD)/smem.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/6_gds.log 2>&1; \
 	    status=$$?; tail -n 15 $(TOP_BUILD)/logs/6_gds.log; exit $$status
+
+# Vertical wire demand and supply across the center column
+# flow/smem/column_cuts.py counts the vertical wires on met2 and met4 that cross
+# each horizontal cut of the column, by what they carry, and the column's
+# vertical supply, from the routed top (or any database with route guides).
+TOP_CUTS_DB ?= $(TOP_BUILD)/6_final.odb
+TOP_CUTS_OUT ?= $(TOP_BUILD)/reports/column_cuts.txt
+.PHONY: top-column-cuts top-column-cuts-fault top-congestion-map
+top-column-cuts:
+	mkdir -p $(dir $(TOP_CUTS_OUT))
+	openroad -python -no_splash -exit $(TOP_ROOT)/flow/smem/column_cuts.py -- $(TOP_CUTS_DB) $(TOP_CUTS_OUT) \
+	    --adjust-from $(TOP_ROOT)/flow/smem/global_route.tcl
+
+# The script must stop on a database without the controllers (here the placed
+# controller itself) and on a route script without the adjustments.
+top-column-cuts-fault: $(TOP_ROOT)/build/bank/3_place.odb
+	mkdir -p $(TOP_ROOT)/build/checks
+	if openroad -python -no_splash -exit $(TOP_ROOT)/flow/smem/column_cuts.py -- $< \
+	        $(TOP_ROOT)/build/checks/column_cuts_fault.txt --adjust-from $(TOP_ROOT)/flow/smem/global_route.tcl; then \
+	    echo "column_cuts.py passed a database without the controllers"; exit 1; fi
+	if openroad -python -no_splash -exit $(TOP_ROOT)/flow/smem/column_cuts.py -- $(TOP_CUTS_DB) \
+	        $(TOP_ROOT)/build/checks/column_cuts_fault.txt --adjust-from $(TOP_ROOT)/flow/smem/place.tcl; then \
+	    echo "column_cuts.py passed a route script without the adjustments"; exit 1; fi
+	echo "column_cuts.py stopped on both bad inputs"
+
+# Congestion map of the global route (flow/smem/congestion_map.py)
+top-congestion-map:
+	mkdir -p $(TOP_BUILD)/reports
+	openroad -python -no_splash -exit $(TOP_ROOT)/flow/smem/congestion_map.py -- $(TOP_BUILD)/5_1_grt.odb \
+	    $(TOP_BUILD)/reports/congestion.png
