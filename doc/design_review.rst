@@ -341,6 +341,89 @@ sign-off command's help before the work began.
      - The spare mix set against the cells of r17's ECO stages (plan,
        section Spare cells and decap fill)
 
+Review of the release 1.2 plan
+------------------------------
+
+The plan for release 1.2 (the center column narrowed from its measured wire
+demand) was reviewed against the requirements, release 1.1 and the sign-off
+command's help before the work began, for steps that would make a check, the
+release bars or a width trial fail or mislead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 31 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A region adjustment cannot give the column tracks back. The global
+       router applies region adjustments after the layer adjustments and
+       only lowers what they leave, so met2 at 0.3 with a region value of
+       0.15 leaves 0.60 of the tracks, fewer than r19 had.
+     - high
+     - The met2 and met4 values are lowered with
+       ``set_global_routing_layer_adjustment`` in the top's global route
+       stage (0.2 and 0.05, from 0.3 and 0.1). Over the controllers their
+       abstracts block both layers anyway.
+     - ``flow/smem/global_route.tcl`` and its capacity report in r20: derated
+       met2 483,942 and met4 263,273 at 640 um against 508,023 and 322,523
+       at 800 um in r19 (``runs/r20_column_width.rst``)
+   * - F2
+     - Lower adjustments justified by the column's average cover (10.9%).
+       At the worst cut the cells sit at 20% to 40% in 50 um bins, and r07,
+       routed globally on nearly every track, began its detailed route with
+       64,262 markers.
+     - high
+     - The values come from the worst cut: cover up to 56% of a 50 um bin,
+       7.9 pins a gcell, and wires shorter than a gcell on up to 11.3% of
+       met2's track length and 0.3% of met4's there (``column_cuts.py`` on
+       the routed r19 top). A detailed route of the width shows the values
+       before the width is judged.
+     - The detailed routes of the 640 um top in r20: 18,345 markers after
+       the first pass of the standing development build (14,178 in r19), 0
+       after the fourteenth (an earlier build: 19,172, 0 after the
+       thirteenth)
+   * - F3
+     - Placing the units along the data flow brings back regions, which
+       failed in r07 and r09; put into the first narrower run with every
+       other fix, a placement failure could not be told from a width
+       failure.
+     - high
+     - No regions: the density of the global placement follows the width
+       (0.3 at 800 um, 0.375 at 640 um), tried at 800 um first and judged at
+       global route against r19's cut counts.
+     - The placement trial at 800 um in r20: worst cut 1,178 wires against
+       r19's 1,264, scheduler span 1,213-1,523 um against 1,235-1,605 um
+   * - F4
+     - Controller budgets can't be judged at global route: the flat timing
+       script reads a database that is not final as a placed one, and the
+       clock offset between controllers and top moved by 0.6 and 0.34 ns
+       between estimate and routed top in r11 and r12.
+     - medium
+     - At global route only the top's own setup judges a width. A width is
+       kept or dropped on its budgets only by flat timing on its routed
+       layout.
+     - Flat timing (``make flat-timing``) on the routed 640 um development
+       build in r20, which found the top's share of ``u_bank3/scan_out[2]``
+       at 8.034 of 8.0 ns at ss; that miss is open, and the release run has
+       not been made
+   * - F5
+     - The hand-off documents keep release 1.1's geometry: the pin order file
+       holds each pin's coordinates and the 2,491.36 um die, and ``make
+       handoff`` only notes a difference; the integration notes and the
+       README pictures would go on describing r19.
+     - medium
+     - ``make pin-order`` on the release build, and every release 1.1 figure
+       in the integration notes and the README pictures made again from the
+       release 1.2 run.
+     - Not yet covered: the release run of release 1.2 has not been made,
+       so ``doc/pin_order_smem.csv``, ``doc/integration.rst`` and the README
+       pictures still describe release 1.1 (README, Release 1.2, in
+       progress)
+
 The remaining runs, ``test=workload`` and ``test=regs``, cover normal
 operation that no finding singled out. The workload run also gives the
 activity for power. The Python reference model ``model/smem_model.py``

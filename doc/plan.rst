@@ -583,13 +583,13 @@ north-west) and R180 (``u_bank3``, north-east). Every pin group then faces the
 center column at the end nearest the die center, and one set of port budgets
 holds in all four contexts.
 
-The center column is 800.72 um wide (800 um rounded up to whole met4
-tracks), sized from the vertical demand of the routed r09 top (see Center
+The center column is 640.64 um wide (640 um rounded up to whole met4
+tracks), sized from its measured vertical wire demand and supply (see Center
 column below). Its 725 south-edge pins on met2 and met4 would fit in 400 um,
-but the column must also carry the vertical nets where the port buses meet
-the south controllers' pin groups. Its logic is placed at a density of 0.3
-with no placement region and settles in the south half of the column, between
-the ports and the controllers' pin groups. Exclusive regions were used up to
+but the column must also carry the vertical nets between the ports, the
+top's units and the controllers' pin groups. Its logic is placed at a density
+of 0.375 with no placement region and settles in the south half of the
+column, between the ports and the controllers' pin groups. Exclusive regions were used up to
 r07 (the port units, ``smem_reg_if`` and ``smem_regs`` in the south one; the
 scheduler, crossbar, BIST engine and fail capture in the center one, each
 sized at 15%); the logic piled up against their facing edges at up to 73%,
@@ -775,16 +775,74 @@ regions of those runs, 760 um left 8,080 overflows, and the column went to
 1,000 um. The pin count no longer sets the column width.
 
 Without regions, the routed r09 top's worst horizontal cut across the column
-(y = 1,550 um) crosses 1,283 vertical wires, with at most 958 on met2 and 384
-on met4 at any cut. After the global router's layer adjustments (met2 0.3,
-met4 0.1), a column W um wide offers W (0.7 / 0.46 + 0.9 / 0.92) = 2.5 W
-vertical tracks. Keeping the worst cut at two thirds of them needs
-W >= 770 um, so the column is 800 um. At 800 and at 1,000 um the global route ended
-with no overflow, with 3.85 and 3.99 m of wire, and setup at ss after
-placement repair was +0.337 and +0.285 ns (``runs/r11_top_closure.rst``).
-The die is 2,491.36 x 3,413.60 um (8.50 mm2, against 9.19 mm2 at 1,000 um).
-The routed top's 293,080 um2 of cells cover 10.8% of the column's
-800.72 x 3,386.4 um (run r13), most of them in its south half.
+(y = 1,550 um) crossed 1,283 vertical wires. Taken as 2.5 W vertical tracks
+after the layer adjustments (met2 0.3, met4 0.1) and kept at two thirds of
+them, that gave W >= 770 um, and releases 1.0 and 1.1 had an 800 um column
+(``runs/r11_top_closure.rst``): a die of 2,491.36 x 3,413.60 um (8.50 mm2),
+whose column the top's cells covered to 10.9%.
+
+Release 1.2 sizes the column from a measurement of both sides.
+``flow/smem/column_cuts.py`` (``make top-column-cuts``) reads a routed top
+(its wires) or a globally routed one (its route guides) and counts, every
+50 um up the column, the vertical wires on met2 and met4 that cross the cut,
+sorted by what they carry, following each signal through buffers and
+inverters. It gives the supply at the same cut: tracks per um on each
+vertical layer, less those that the power grid's met4 straps and their via
+stacks from met1 take within one row of the cut, and less the share that the
+global router's layer adjustment holds back (read from
+``flow/smem/global_route.tcl``). Its output on the routed and the globally
+routed r19 top and on each trial is kept in ``runs/r20_column_width.rst``.
+
+Demand. The routed r19 top's worst cut is at y = 1,450 um, with 1,274
+vertical wires (851 on met2, 423 on met4); its global route read 1,264 at
+the same cut, so the global route is a fair measure. 892 of them (70%)
+connect ends that the ports and the controllers' pins fix: the lane payload
+and issue bits, which every controller takes, 392 (their pins lie from 1,229
+to 1,670 um in the south controllers and from 1,760 to 2,201 um in the north
+ones); the north controllers' responses on their way to the response
+crossbar, 274; the test bus and fail records, 158; scan, reset and clock,
+68. The other 382 are the top's own nets: 239 inside the scheduler, whose
+cells spread from 1,235 to 1,605 um across the cut, 115 between the port
+units and the scheduler, and 28 others.
+
+Supply. The column has 2.17 met2 and 1.09 met4 tracks per um. The met4
+straps (1.6 um wide, one pair every 27.14 um) take 18% of the met4 tracks,
+and their via stacks from the met1 rails 15% of the met2 tracks, which
+leaves 1.85 and 0.89 per um.
+
+Shares held back. Each layer adjustment is set from the worst cut, not from
+the column's average cover. Within 25 um of r19's worst cut, the cells cover
+up to 56% of a 50 um bin (7.9 signal pins a gcell), and wires shorter than a
+gcell, which the global router does not count, take up to 11.3% of met2's
+track length and 0.3% of met4's. met2 keeps 0.2: the local share scaled to
+the narrower column (14%) with room for the detailed router's detours. met4
+keeps 0.05, since only long wires use it. Release 1.1 had 0.3 and 0.1. The
+controllers' abstracts already block met2 and met4 above them, so the layer
+values act on the column and the channels; a region adjustment could only
+lower what they leave (design review, F1). That leaves
+1.85 x 0.8 + 0.89 x 0.95 = 2.33 usable vertical tracks per um.
+
+Placement. The density follows the width: 0.375 is release 1.1's 0.3
+scaled from 800 to 640 um, so that the units keep the height over which they
+spread. Tried at 800 um first, it lowered the global route's worst cut from
+1,264 to 1,178 wires and the scheduler's span from 1,235-1,605 to
+1,213-1,523 um (design review, F3).
+
+Width. Release 1.1's routed top took 76% of its usable tracks at its worst
+cut. With the lower shares held back and the denser placement, a 640 um
+column's global route put 1,141 wires on its worst cut (y = 900 um, inside
+the response crossbar), 76.6% of 2.33 x 640.64 = 1,490 usable tracks: the
+same load as release 1.1's, on a column 20% narrower (1,128 and 75.7% in the
+development build that stands; 1,186 and 79.6% once routed). A 600 um column (the
+density scaled to 0.4) read 1,127 wires, 80.6% of its tracks, and lost
+0.14 ns more setup at the global route, so the column is 640 um (run r20).
+
+The die is 2,331.28 x 3,413.60 um (7.96 mm2, 6.4% less than release 1.1's
+8.50 mm2). The met4 straps stay at release 1.1's pitch and width. Fewer
+straps were not tried: r19's worst drop, 0.84% of the 1.5% budget, lies in
+the south of the column, about 1,460 um south of the nearest met5 supply
+pin, so the column's current runs up these straps (reasoned from the grid,
+not measured).
 
 Queue depth and cell counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -95,8 +95,48 @@ no function:
 
 The top's setup at ss is 0.107 ns below release 1.0's, on the same paths from the port units into
 the scheduler's gated `order_q` registers: the clock takes 0.30 ns more from them, through the
-tree that now holds the spare flops (`runs/r19_release_1_1.rst`). The commits after `0a54baf`
-change no design, flow or check file.
+tree that now holds the spare flops (`runs/r19_release_1_1.rst`). The commits after `566ea81`
+change the top's flow for release 1.2 (below), so a build of `main` makes the 640 um top and not
+release 1.1; release 1.1 is built from its own commit.
+
+### Release 1.2, in progress
+
+Release 1.2 recovers area at the top by narrowing the center column from 800.72 um to
+640.64 um, which gives a die of 2,331.28 x 3,413.60 um (7.96 mm2, 6.4% less than release 1.1).
+It changes no function, no RTL and no controller. `flow/smem/column_cuts.py`
+(`make top-column-cuts`) measured the column's vertical wire demand and supply, and the width
+follows from it (`doc/plan.rst`, Center column; `runs/r20_column_width.rst`):
+
+- the routed r19 top's worst cut across the column crosses 1,274 vertical wires, 76.1% of the
+  2.09 usable vertical tracks per um that its met4 straps, their via stacks and its layer
+  adjustments left; 70% of those wires run between ends that the ports and the controllers'
+  pins fix;
+- the met2 and met4 adjustments go from 0.3 and 0.1 to 0.2 and 0.05, set from the local use at
+  the worst cut (up to 11.3% of met2's track length in wires shorter than a gcell), which gives
+  2.33 usable tracks per um; the placement density follows the width (0.375), which at 800 um
+  lowered the worst cut from 1,264 to 1,178 wires at global route;
+- at 640 um the global route's worst cut takes 75.7% of the usable tracks and the routed one
+  79.6% (1,186 wires at y = 900 um, in the response crossbar), about release 1.1's load; 600 um
+  took 80.6% at global route and lost 0.14 ns more setup there, and was not routed in detail.
+
+The 640 um development build (r20) passes `signoff run signoff/smem.toml --record` (`SIGNOFF PASS
+smem: 30 passed`): setup +0.144 ns at ss and hold +0.061 ns at ff (release 1.1: +0.134 and
++0.057 ns), 168.56 mW, clock slew 122.4 ps at tt, IR drop 0.91% (VPWR), 289,953 um2 of cells
+covering 13.4% of the column, 3.26 m of signal wire. One own check fails: flat timing finds the top's share of the controller output
+`u_bank3/scan_out[2]` at 8.034 ns of its 8.0 ns budget at ss (7.744 ns at worst in release 1.1).
+That record is not committed, and no release run has been made of release 1.2. Until then the
+figures above and the targets table are release 1.1's. Open for release 1.2:
+
+- the output budget at `u_bank3/scan_out[2]`: the top's ECO repairs setup by the controllers'
+  timing views, which leave that path positive, and not by their budgets;
+- a new record of the top and the release run from a clean checkout, then the pin order
+  (`make pin-order`), the integration notes' figures and the pictures from that run;
+- the top's detailed route now takes fourteen passes (six in r19), and setup falls by about
+  0.5 ns from global route to the routed layout (it rose by 0.17 ns in r19); the ECO's setup
+  step closes it on estimates with a margin of 0.3 ns, set from one measurement (its estimate
+  was 0.18 ns better than sign-off's);
+- the met4 straps in the column were not thinned: the IR figure that argues against it is
+  reasoned from the grid, not measured.
 
 Open in release 1.1:
 - The SRAM macro has only a typical timing view, so every figure that rests on its timing (its
@@ -129,7 +169,7 @@ OpenROAD-flow-scripts, KLayout, SymbiYosys, Python 3 with pytest, and the sign-o
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks (this is what CI runs): reference model tests, testbench, coverage and mutants at both levels, the bank flow through placement with its stage gate, early sign-off at both levels, the floorplan targets, the spare cells as placed |
+| `make test` | the landing checks (this is what CI runs): reference model tests, testbench, coverage and mutants at both levels, the bank flow through placement with its stage gate, the column cut script on a bad input, early sign-off at both levels, the floorplan targets, the spare cells as placed |
 | `make sim` | the eighteen testbench runs on the RTL, fifteen at the top and three at the bank (`tb/run_bench.sh`) |
 | `make model` | the Murphi models of the BIST ownership exchange and the scheduler |
 | `make bank-place`, `make top-place` | each level's flow through placement, outputs in `build/` |
@@ -137,6 +177,8 @@ OpenROAD-flow-scripts, KLayout, SymbiYosys, Python 3 with pytest, and the sign-o
 | `make signoff` | the release run, outside CI (about 115 minutes on 8 threads): both levels to GDS, `signoff run --release` on each, the project's own checks (`make own-checks`) and the hand-off views |
 | `make own-checks` | the project's own checks on the routed layouts: floorplan targets, spare cells, decap and revision straps, scan shift through every chain, the four-state reset run, flat timing across both levels, the targets that `signoff` does not measure |
 | `make handoff` | the hand-off views of both levels into `build/handoff/` |
+| `make top-column-cuts` | the vertical wires that cross each 50 um cut of the top's center column, by what they carry, and the column's vertical supply (`flow/smem/column_cuts.py`, from `build/top/6_final.odb` or `TOP_CUTS_DB`) |
+| `make top-congestion-map` | the global route's congestion map of the top as a picture (`flow/smem/congestion_map.py`) |
 | `make prove-port-head` | the SymbiYosys proof that the surviving top mutant leaves the port unit's outputs alone |
 
 `build/` is where every result goes; it starts empty in a fresh checkout. A stage is redone when
