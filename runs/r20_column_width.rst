@@ -267,7 +267,11 @@ The top needs 8.034 ns of the 8.0 ns that the controller's budget leaves it afte
 ``u_bank3/scan_out[2]`` (6.777, 7.000 and 7.848 ns at the other three controllers' worst
 outputs; 7.744 ns at worst in r19). The top's own timing, which reads the controllers' timing
 views, passes on that path, and the ECO's setup step repairs by those views, so nothing in the
-flow holds the top's share of a controller output to its budget. This is open.
+flow holds the top's share of a controller output to its budget. The output leaves the
+controller's pin group at y = 2,532 um and runs to ``scan_out[14]`` on the south edge: pin buffer
+``u_bank3_pin_2174`` (``buf_8``), then ``wire2170`` (``buf_12``, y = 2,067 um), ``wire2169`` and
+``wire2168`` (``buf_16``, y = 1,643 and 846 um) and the port's ``output709`` (``buf_4``,
+y = 41 um), so its last 805 um have no repeater. This is open.
 
 Against release 1.1 (development build against r19): setup at ss +0.144 against +0.134 ns,
 hold at ff +0.061 against +0.057 ns (the sign-off timing runs). No loss over 0.1 ns.

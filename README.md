@@ -124,11 +124,13 @@ smem: 30 passed`): setup +0.144 ns at ss and hold +0.061 ns at ff (release 1.1: 
 +0.057 ns), 168.56 mW, clock slew 122.4 ps at tt, IR drop 0.91% (VPWR), 289,953 um2 of cells
 covering 13.4% of the column, 3.26 m of signal wire. One own check fails: flat timing finds the top's share of the controller output
 `u_bank3/scan_out[2]` at 8.034 ns of its 8.0 ns budget at ss (7.744 ns at worst in release 1.1).
-That record is not committed, and no release run has been made of release 1.2. Until then the
-figures above and the targets table are release 1.1's. Open for release 1.2:
+That record is not committed, and no release run has been made of release 1.2; the targets
+table above stays release 1.1's until one is. Open for release 1.2:
 
-- the output budget at `u_bank3/scan_out[2]`: the top's ECO repairs setup by the controllers'
-  timing views, which leave that path positive, and not by their budgets;
+- the output budget at `u_bank3/scan_out[2]`: that output runs about 2,500 um from the
+  controller's pin group to `scan_out[14]` on the south edge through three repeaters, the last
+  805 um without one, and the top's ECO repairs setup by the controllers' timing views, which
+  leave the path positive, not by their budgets;
 - a new record of the top and the release run from a clean checkout, then the pin order
   (`make pin-order`), the integration notes' figures and the pictures from that run;
 - the top's detailed route now takes fourteen passes (six in r19), and setup falls by about
