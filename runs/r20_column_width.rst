@@ -289,3 +289,8 @@ Runs
   adjustments (``... does not set the adjustment of both met2 and met4``), both in
   ``make top-column-cuts-fault``, which CI runs; ``congestion_map.py`` on a database without a
   gcell grid (``... has no gcell grid (not globally routed)``).
+* A trial of the ECO stage (not in the flow) on the development build's routed database: a
+  ``buf_16`` halfway along every net of a controller output's buffer chain whose load lay more
+  than 500 um from its driver. It placed 304 buffers and routed 1,491 nets again in 30 minutes,
+  and flat timing then read 8.506 ns at ``u_bank3/scan_out[0]`` against the 8.0 ns budget (8.034
+  ns at ``scan_out[2]`` without it), so it was dropped. The output budget stays open.
