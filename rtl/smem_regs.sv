@@ -49,7 +49,11 @@ module smem_regs
   );
 
   // One access per request level
-  assign access = req_seen && !ack_to_reg;
+  // No access while the core is in reset. ack_to_reg is held at 0 then, while a
+  // request level that was seen before the reset can still be 1, and the
+  // read-data register must keep the word that an acknowledge already crossing
+  // brings to the clk_reg side.
+  assign access = req_seen && !ack_to_reg && rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -74,4 +74,4 @@ reason = "four-phase handshake: request and acknowledge levels through two-flop 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_if.hold_write", "u_reg_if.hold_addr", "u_reg_if.hold_wdata", "u_regs.read_data"]
-reason = "held by the handshake: the hold registers load only while the crossing is idle, and read_data only before ack_to_reg rises"
+reason = "held by the handshake: the hold registers load only while the crossing is idle, and read_data only in the access cycle before ack_to_reg rises, never while the core is in reset"

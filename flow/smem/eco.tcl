@@ -1,4 +1,4 @@
-# ECO of the routed top level smem: the last slew, antenna and setup misses
+# ECO of the routed top level smem: the last slew and antenna misses
 
 source $::env(TOP_ROOT)/flow/smem/setup.tcl
 source $::env(TOP_ROOT)/flow/smem/eco_procs.tcl
@@ -81,105 +81,6 @@ if {[check_antennas -report_file $reports/5_2_antennas_before.rpt]} {
 }
 puts "eco: $buffered nets buffered at the driver, $guarded antenna pins buffered"
 
-set ff_corner [lindex $corners [lsearch -glob $corners ff_*]]
-set ss_corner [lindex $corners [lsearch -glob $corners ss_*]]
-
-# Clock pins over the slew limit
-# Sign-off limits the slew at the registers' clock pins to 150 ps at tt; the
-# pins' slews at tt were 0.61 of those at ss (run r20), so a net with a
-# register's clock pin over 0.22 ns at ss (about 134 ps at tt) is mended
-# here, at the load that makes its wire long:
-# - one of the tree builder's dummy loads (clkload*) more than 150 um from
-#   the net's driver moves beside the driver. The tree stage's leaf delays
-#   take every load of a leaf, its dummy too, so a port_delay buffer at its
-#   registers drove a wire of 400 um to the dummy left at the old leaf
-#   buffer, and its registers saw 184 ps at tt;
-# - a register more than 150 um from the driver gets a clkbuf_4 of its own
-#   beside it, on the same net: g_port[1].u_port/head_request[37] sat 555 um
-#   from its leaf buffer, whose other loads lay within 170 um of it, and saw
-#   270 ps at tt.
-set slow_clock_nets [dict create]
-foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] <= 0.22} continue
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {[$net getSigType] ne "CLOCK"} continue
-    dict lappend slow_clock_nets [$net getName] $pin
-}
-set clock_buffered 0
-set dummies_moved 0
-dict for {name pins} $slow_clock_nets {
-    set net [$block findNet $name]
-    set driver [$net getFirstOutput]
-    lassign [centre $driver] dx dy
-    foreach member [$net getITerms] {
-        set inst [$member getInst]
-        if {$member eq $driver || ![string match clkload* [$inst getName]]} continue
-        lassign [centre $member] mx my
-        set distance [expr {abs($mx - $dx) + abs($my - $dy)}]
-        if {$distance <= 150} continue
-        puts [format "eco: the tree's dummy load %s on %s, %.0f um from its driver, moves beside it" \
-            [$inst getName] $name $distance]
-        $inst setLocation [expr {round($dx * $dbu)}] [expr {round($dy * $dbu)}]
-        incr dummies_moved
-    }
-    foreach pin $pins {
-        set iterm [sta::sta_to_db_pin $pin]
-        lassign [centre $iterm] x y
-        if {abs($x - $dx) + abs($y - $dy) <= 150} continue
-        puts [format "eco: %s at %.3f ns at ss, %.0f um from its driver: a clkbuf_4 beside it" \
-            [get_full_name $pin] [get_property $pin slew_max] [expr {abs($x - $dx) + abs($y - $dy)}]]
-        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [list $pin] -location [list $x $y] \
-            -buffer_name eco_clock -net_name eco_clock_net
-        incr clock_buffered
-    }
-    # The long wire to those buffers would stay on this net and slow its other
-    # registers (164 ps at tt at head_request[68] when only the far buffer was
-    # there), so every load still more than 150 um from the driver moves up to
-    # the driver's own input net, where the far buffer stands in for the
-    # driver's delay. A clkbuf_8 beside the driver instead put
-    # head_request[37] 0.586 ns after the port registers' mean at ss (limit
-    # 0.5 ns) and left its scan input 0.009 ns short of hold at ff (run r20).
-    set input [[$driver getInst] findITerm A]
-    set upstream [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
-    set far_loads {}
-    foreach member [$net getITerms] {
-        if {$member eq $driver || ![$member isInputSignal]} continue
-        lassign [centre $member] mx my
-        if {abs($mx - $dx) + abs($my - $dy) > 150} { lappend far_loads $member }
-    }
-    if {[llength $far_loads] && $upstream ne "NULL"} {
-        puts "eco: [llength $far_loads] loads of $name more than 150 um from its driver move up to [$upstream getName]"
-        foreach member $far_loads {
-            $member disconnect
-            $member connect $upstream
-        }
-        # Its own cells stay, so the net is routed again here: its old wire
-        # still runs to the loads that left it.
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-}
-puts "eco: [dict size $slow_clock_nets] clock nets over 0.22 ns at ss, $dummies_moved dummy loads moved, $clock_buffered clock pins buffered"
-
-# Setup at ss
-# The detailed route of the 640 um column lengthened the long nets from the
-# port units into the scheduler's gated order registers: setup at ss went
-# from -0.064 ns after the global route's repair to -0.357 ns as routed
-# (run r20), where release 1.1's 800 um column had gained 0.17 ns there.
-# Below 0.3 ns at ss, repair_timing resizes and buffers on the routed
-# parasitics; its cells are legalised and their nets routed again below with
-# the stage's other cells, and the hold and budget steps that follow read
-# the repaired paths. The nets that it changes are timed on estimates until
-# the next extraction: with a margin of 0.05 ns this session read +0.065 ns
-# after 22 resizes, and sign-off read -0.111 ns on the routed result (r20).
-# The margin of 0.3 ns covers that 0.18 ns.
-# The resizer estimates the wires of the nets that it changes from the
-# layer values of set_estimate_rc; the other nets keep their extraction.
-if {[sta::worst_slack -corner $ss_corner -max] < 0.3} {
-    set_estimate_rc
-    repair_timing -setup -setup_margin 0.3 -max_passes 10
-    report_slack "after setup repair"
-}
-
 # Hold at ff
 # Detailed routing moves a few hold slacks by some picoseconds: r16 routed
 # one register path in the scheduler at -0.007 ns at ff (sign-off), where
@@ -187,6 +88,8 @@ if {[sta::worst_slack -corner $ss_corner -max] < 0.3} {
 # gets a delay cell in front of its pin, provided that its setup slack at ss
 # keeps 0.5 ns beyond the cell's delay there (a dlygate4sd1 takes about
 # 0.55 ns at ss). Any other hold miss stops the stage.
+set ff_corner [lindex $corners [lsearch -glob $corners ff_*]]
+set ss_corner [lindex $corners [lsearch -glob $corners ss_*]]
 set delayed 0
 set hold_paths [find_timing_paths -path_delay min -corner $ff_corner -group_path_count 1000 \
     -endpoint_path_count 1 -slack_max 0.03]

@@ -51,19 +51,18 @@ set row_height [$site getHeight]
 # The column between the west and east controllers holds all of the top's logic
 # and its south edge holds every port. It is rounded up to whole met4 tracks.
 # At 400 um the first global route wanted 80% of the column's vertical tracks
-# (met2 89%, 148,000 overflows), and the column went to 1,000 um and then to
-# 800 um, sized from one cut of the routed r09 top (runs r07, r09, r11).
-# Release 1.2 sizes it from the measured demand and supply
-# (flow/smem/column_cuts.py, doc/plan.rst, Top floorplan, run r20): the
-# routed r19 top's worst horizontal cut (y = 1,450 um) crosses 1,274 vertical
-# wires, 70% of them between ends that the ports and the controllers' pins
-# fix; its global route read 1,264, 75.5% of the 2.09 vertical tracks per um
-# that the met4 straps, their via stacks and the layer adjustments of that
-# run left. With the placement density (place.tcl) and the layer adjustments
-# (global_route.tcl) of release 1.2, a 640 um column's worst cut took 76.6%
-# of its 2.33 usable tracks per um at global route (run r20).
+# (met2 89%, 148,000 overflows). At 600 um, with the logic spread over its
+# regions, it still overflowed by 50,800, between y = 1,000 and 1,700 um where
+# the port buses meet the south controllers' pin groups, about 17% more
+# vertical demand than the column held. At 760 um, with the vertical layers'
+# tracks all given to the global router, 8,080 overflows were left there, and
+# the column went to 1,000 um. Without regions (run r09) the routed top's
+# worst horizontal cut across the column, at y = 1,550 um, crosses 1,283
+# vertical wires (958 at most on met2, 384 on met4). At W um the global route
+# offers W (0.7 / 0.46 + 0.9 / 0.92) = 2.5 W vertical tracks after the layer
+# adjustments, and we keep that cut at two thirds of them, so W >= 770 um.
 # The south margin is the pin zone, kept free of rows and power straps.
-set column_width [snap_up [um 640.0] [um 0.92]]
+set column_width [snap_up [um 800.0] [um 0.92]]
 set channel_target [expr {10 * $row_height}]
 set margin_x [um 5.52]
 set margin_north [expr {2 * $row_height}]

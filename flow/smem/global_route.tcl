@@ -19,21 +19,11 @@ file mkdir $reports
 # 27% on met2 and 16% on met4, so the layers hold back the shares that leave
 # the detailed router room: the r07 layout, routed globally on nearly every
 # track, began its detailed route with 64,262 markers.
-# The vertical layers' shares are set from the worst cut of the column, not
-# from its average cover (10.9%). In the routed r19 top, within 25 um of the
-# worst cut, the cells cover up to 56% of a 50 um bin (7.9 pins a gcell), and
-# wires shorter than a gcell, which the global router does not count, take
-# up to 11.3% of met2's track length there and 0.3% of met4's
-# (flow/smem/column_cuts.py, run r20). met2 keeps 0.2: that share scaled by
-# the narrower column (14%) and a margin for the detailed router's detours.
-# met4 keeps 0.05, since only long wires use it. Over the controllers their
-# abstracts block met2 and met4 anyway, so these values act on the column
-# and the channels; a region adjustment would only lower what they leave.
 set_routing_layers -signal met1-met5 -clock met3-met5
 set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.2
+set_global_routing_layer_adjustment met2 0.3
 set_global_routing_layer_adjustment met3 0.2
-set_global_routing_layer_adjustment met4 0.05
+set_global_routing_layer_adjustment met4 0.1
 set_global_routing_layer_adjustment met5 0.05
 
 # Global route

@@ -17,12 +17,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # the routability mode inflated cells by 51% and left them piled on each
 # other. At 0.3 without regions, the logic fills the south half of the column
 # at 20 to 40% in 50 um bins and the global route ends without overflow
-# (run r09). The density follows the column's width: 0.375 is 0.3 scaled from
-# the 800 um column of release 1.1 to 640 um, so that the units keep the
-# height over which they spread. Tried first at 800 um, 0.375 lowered the
-# global route's worst cut from 1,264 vertical wires (r19) to 1,178, and the
-# scheduler's span from 1,235-1,605 um to 1,213-1,523 um (run r20).
-global_placement -density 0.375
+# (run r09).
+global_placement -density 0.3
 
 # Spare cells
 # A group within 200 um of every site takes about 45 groups. Two kinds
