@@ -531,12 +531,15 @@ for {set round 1} {$round <= 16} {incr round} {
 # the mean). A gate tries no net twice. Gates that took turns between two
 # nets left 240 port registers late in run r09. A leaf net whose port
 # registers all arrive more than 0.25 ns before the mean then gets a clock
-# buffer in front of its loads.
-proc port_registers {} {
+# buffer in front of its loads, a clkbuf_16 as strong as the tree's own leaf
+# buffers: a clkbuf_8 at the middle of a leaf whose seven port registers
+# spread over 720 um gave them 270 ps of slew at tt (limit 150 ps) in the
+# 640 um top (run r20).
+proc port_registers {{ports {^(cpu0|cpu1|dma|net)_|^scan_(in|out)}}} {
     set found [dict create]
     set pending {}
     foreach bterm [$::block getBTerms] {
-        if {![regexp {^(cpu0|cpu1|dma|net)_|^scan_(in|out)} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+        if {![regexp $ports [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
         lappend pending [list [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "back"}]]
     }
     set seen [dict create]
@@ -566,14 +569,42 @@ proc port_registers {} {
 }
 
 set port_insts [port_registers]
-set port_pins [lmap inst $port_insts {get_pins [$inst getName]/CLK}]
 set clk_register_pins {}
+set clk_register_names [dict create]
 foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
     if {![string match *clkp* [get_property [get_cells -of_objects $pin] ref_name]]} {
         lappend clk_register_pins $pin
+        dict set clk_register_names [get_full_name $pin] 1
     }
 }
-puts "ports: [llength $port_pins] port registers, [llength $clk_register_pins] clk registers"
+# Only registers clocked by clk are balanced against the clk registers' mean.
+# The scan chains also end on clk_reg registers of the register port, which
+# the search above finds through scan_in and scan_out. Counted against clk's
+# mean, those stood 4 ns early in every round, and their two leaf nets took a
+# clkbuf_8 in each of the eight rounds: the chain put them 1.7 ns behind the
+# other clk_reg port registers at ss, 1.26 ns over the shift mode's 1.2 ns
+# port skew in the 640 um top (1.17 ns in r19) (run r20).
+set port_insts [lmap inst $port_insts {
+    expr {[dict exists $clk_register_names [get_full_name [get_pins [$inst getName]/CLK]]] ? $inst : [continue]}
+}]
+set port_pins [lmap inst $port_insts {get_pins [$inst getName]/CLK}]
+
+# Registers that the shift mode adds
+# With test_mode set, rst_n bypasses its synchroniser and reaches registers
+# through their reset logic, so sign-off's shift mode counts them as port
+# registers too (1,297 against 932 in the 640 um top), with 1.2 ns of port
+# skew allowed. The four u_regs/bist_banks registers, behind the control
+# gate, stood 1.29 ns before the mean there (run r20). These get a leaf delay
+# once all of a leaf's registers lie more than 0.9 ns before the mean.
+set shift_pins {}
+foreach inst [port_registers {^rst_n$}] {
+    set pin [get_pins -quiet [$inst getName]/CLK]
+    if {![llength $pin] || ![dict exists $clk_register_names [get_full_name $pin]]} continue
+    if {[lsearch -exact $port_insts $inst] >= 0} continue
+    lappend shift_pins $pin
+}
+set shift_window 0.9
+puts "ports: [llength $port_pins] port registers, [llength $shift_pins] more in the shift mode, [llength $clk_register_pins] clk registers"
 set port_names [dict create]
 foreach inst $port_insts {
     dict set port_names [$inst getName] 1
@@ -655,29 +686,39 @@ for {set round 1} {$round <= 8} {incr round} {
             estimate_parasitics -placement
         }
     }
+    # Each leaf keeps its latest register's arrival plus that register's
+    # window, and is delayed when even that lies before the mean.
     set leaves [dict create]
     set early 0
     set late 0
-    foreach pin $port_pins {
+    set shift_early 0
+    foreach pin [concat $port_pins $shift_pins] {
         set arrival [get_property $pin arrival_max_rise]
-        if {$arrival < $mean - 0.5} { incr early }
-        if {$arrival > $mean + 0.5} { incr late }
+        set shift_only [expr {[lsearch -exact $shift_pins $pin] >= 0}]
+        if {$shift_only} {
+            if {$arrival < $mean - 1.2} { incr shift_early }
+            set reach [expr {$arrival + $shift_window}]
+        } else {
+            if {$arrival < $mean - 0.5} { incr early }
+            if {$arrival > $mean + 0.5} { incr late }
+            set reach [expr {$arrival + $window}]
+        }
         set net [[sta::sta_to_db_pin $pin] getNet]
         set name [$net getName]
         if {[dict exists $leaves $name]} {
-            dict set leaves $name [expr {max([dict get $leaves $name], $arrival)}]
+            dict set leaves $name [expr {max([dict get $leaves $name], $reach)}]
         } else {
-            dict set leaves $name $arrival
+            dict set leaves $name $reach
         }
     }
-    puts [format "ports: round %d, mean of clk registers %.3f ns, %d port registers over 0.5 ns early, %d late" \
-        $round $mean $early $late]
+    puts [format "ports: round %d, mean of clk registers %.3f ns, %d port registers over 0.5 ns early, %d late, %d of the shift mode's over 1.2 ns early" \
+        $round $mean $early $late $shift_early]
     set delayed 0
     dict for {name latest} $leaves {
-        if {$latest < $mean - $window} {
+        if {$latest < $mean} {
             set net [$block findNet $name]
             set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-            insert_cell $loads sky130_fd_sc_hd__clkbuf_8 port_delay_${round}_[incr delayed]
+            insert_cell $loads sky130_fd_sc_hd__clkbuf_16 port_delay_${round}_[incr delayed]
         }
     }
     if {!$delayed && !$moved} break
