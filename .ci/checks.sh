@@ -44,6 +44,7 @@ signoff_early() {
 step "reference model" python3 -m pytest -q tests
 step "bank function" signoff_only signoff/smem_bank.toml lock,design,bench,coverage,mutants function
 step "top function" signoff_only signoff/smem.toml lock,design,bench,coverage,mutants function
+step "testbench runs" bash tb/run_bench.sh build/ci/tb_bench
 step "bank flow through placement" make bank-place
 step "bank stage gate" make bank-gate
 step "bank stage gate catches a fault" make bank-gate-fault

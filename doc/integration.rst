@@ -31,6 +31,7 @@ Clocks
 
 The block makes no assumption about the phase or ratio of the two clocks in
 functional use. Both must run whenever either reset is asserted.
+``clk_reg`` may stop while ``reg_req`` and ``reg_ack`` are 0.
 
 The port budgets count from the mean clock arrival at the block's registers,
 so the SoC sees the clock as it arrives inside. In the routed block (release
@@ -48,8 +49,10 @@ Resets
 active low and may be asserted asynchronously. The block synchronises them
 itself, so the SoC needs no reset synchroniser of its own for them.
 
-* Hold each reset low for at least 200 ns with both clocks running. For
-  ``rst_n`` that is 15 ``clk`` cycles and 4 ``clk_reg`` cycles.
+* Hold each reset low with both clocks running for at least 200 ns, and at
+  other clock periods for at least the longest of its counts: 15 ``clk``
+  cycles and 4 ``clk_reg`` cycles for ``rst_n``, 4 ``clk_reg`` cycles and
+  5 ``clk`` cycles for ``rst_reg_n``.
 * The two resets may be asserted and released in either order.
 * ``<p>_req_ready`` falls 5 or 6 ``clk`` cycles after ``rst_n`` falls and
   rises 6 or 7 cycles after ``rst_n`` rises. A request may be offered from
@@ -108,7 +111,7 @@ straight from a register. The register port's pins are synchronous to
 
 A register access takes about 4 ``clk_reg`` cycles plus 3 ``clk`` cycles from
 ``reg_req`` to ``reg_ack`` while the core is running, about 240 ns at the
-nominal clocks. The port has no time-out, so a master that needs one must
+nominal clocks, and at most 5 ``clk_reg`` cycles plus 4 ``clk`` cycles. The port has no time-out, so a master that needs one must
 provide it. ``reg_rdata`` is loaded at every acknowledge and holds its value
 until the next one.
 

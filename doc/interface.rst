@@ -271,13 +271,18 @@ above (response sample edge minus 7).
        (``QUEUE_DEPTH``). A request for a bank whose queue for that port is
        full stays in the port, and the port's later requests wait behind it,
        whatever their bank. ``req_ready`` falls once the port's two-entry
-       buffer is full. No request is lost.
+       buffer is full. No request is lost. Once a request of the full queue
+       issues, the port takes a request again at edge s-5, where s is the
+       edge at which that request's response is sampled.
    * - A request for a bank that BIST has requested or owns
      - The request stays in its port until BIST releases the bank, and that
        port's later requests wait behind it. Requests that were already
        queued at that bank when BIST asked for it are done first, with
-       normal responses. Other ports, and requests for banks outside
-       ``BANKS``, are not affected.
+       normal responses. Every request transferred before ``reg_req`` rises
+       for the ``START`` write is done before the run, except at most the
+       last two of its port, which can still be in the port's buffer. For
+       later requests the order is free. Other ports, and requests for banks
+       outside ``BANKS``, are not affected.
    * - A read of a bank after a BIST run has tested it
      - The contents of every tested bank are undefined after the run,
        until they are written again.
@@ -329,8 +334,13 @@ domain, which sets it to 0.
 The handshake has no fixed length, because the access crosses to ``clk`` and
 back through two-flop synchronisers. With the core running, ``reg_ack`` rises
 about 4 ``clk_reg`` cycles plus 3 ``clk`` cycles after ``reg_req``, about
-240 ns at the nominal clocks. The port has no time-out, so a master that
-needs one must keep its own.
+240 ns at the nominal clocks, and at most 5 ``clk_reg`` cycles plus 4 ``clk``
+cycles after it. For an access raised during a reset that bound counts from
+the release of the register-port domain. The first access after a reset can
+take up to 4 ``clk`` cycles plus 3 ``clk_reg`` cycles more, and so can an
+access whose ``reg_req`` rises less than that after the previous ``reg_ack``
+fell, while the previous handshake clears. The port has no
+time-out, so a master that needs one must keep its own.
 
 Register map
 ~~~~~~~~~~~~
@@ -375,7 +385,8 @@ here when ``rst_n`` is asserted, and ``rst_reg_n`` alone leaves it unchanged.
      - ``BIST_BACKGROUND``
      - RW
      - 0x00000000
-     - Data written for a "0", whose inverse is written for a "1"
+     - Data written for a "0", whose inverse is written for a "1". 32 bits,
+       bit i for bit i of each macro word
    * - 0x08 to 0x0F
      - ``MARCH_ELEMENT0`` to ``MARCH_ELEMENT7``
      - RW
@@ -599,10 +610,15 @@ Cycle count
 A run takes one cycle per operation per row per pass, plus 8 cycles for the
 grant, the pipeline drain and the release when the tested banks are idle. For
 March C- that is 4 x 512 x 10 = 20,480 operation cycles, and ``BIST_CYCLES``
-reads 20,488 (``test=march``). The limit for a March C- run over all four
-banks is 24,576, which the testbench checks as ``FIGURE march_cycles``. With
-traffic queued at a bank when ``START`` is written, the grant waits for that
-traffic and the count grows by its drain time.
+reads 20,488 (``test=march``). An empty program (``MARCH_ELEMENT0`` with
+``ENABLE`` = 0) reads 9, because its grant cycle passes without an operation.
+The limit for a March C- run over all four banks is 24,576, which the
+testbench checks as ``FIGURE march_cycles``.
+
+With traffic queued at a tested bank when ``START`` is written, the grant
+waits for it. The grant comes two cycles after the end of the issue cycle of
+the last request queued at a tested bank (edge s-5 for a response sampled at
+edge s), and the count grows by the cycles that this adds.
 
 Fail log
 ~~~~~~~~
@@ -704,12 +720,17 @@ The effect of ``rst_n`` is:
   banks that were under test are undefined.
 * every register returns to its reset value, including the march program.
 * a register access in progress is aborted. ``reg_ack`` falls on a
-  ``clk_reg`` edge within 3 ``clk_reg`` cycles of ``rst_n`` falling. If an
+  ``clk_reg`` edge within 3 ``clk`` cycles plus 3 ``clk_reg`` cycles of
+  ``rst_n`` falling. If an
   acknowledge was already crossing, ``reg_ack`` may rise before that with
   valid read data, and then falls. ``reg_rdata`` reads 0 after the reset.
   The master must restart an access whose ``reg_ack`` fell while
   ``reg_req`` was 1.
 * while the core is in reset, ``reg_ack`` stays 0 and no access starts.
+
+Each edge of ``rst_n`` acts after its own count, so after ``rst_n`` has been
+high for fewer than 7 ``clk`` cycles ``req_ready`` can be 1 for fewer cycles
+than that, or not at all.
 
 Register-port reset
 ~~~~~~~~~~~~~~~~~~~
@@ -736,8 +757,17 @@ Minimum lengths
 ~~~~~~~~~~~~~~~
 
 Both clocks must run during every reset, and each reset must be held low for
-at least the time in the table. The same lengths apply when both are
-asserted together.
+at least the time in the table. At the nominal clocks the 200 ns cover every
+count of the row. At other clock periods each reset lasts at least the longest
+figure of its row. The same lengths apply when both are asserted together.
+
+The ``clk`` cycles of ``rst_reg_n`` let the core finish with a request that
+the reset cut short before the register port leaves reset. With a shorter
+reset and ``clk`` slower than ``clk_reg``, the port can start the next access
+while the late acknowledge of the cut request is still on its way and take it
+for the new access. A read then returns the word of the cut request, and a
+write can be lost. With ``clk`` at 160 ns and ``clk_reg`` at 50 ns this shows
+below about 300 ns (``test=reset_reg_cut``).
 
 .. list-table::
    :header-rows: 1
@@ -751,7 +781,7 @@ asserted together.
      - 15 ``clk`` cycles, 4 ``clk_reg`` cycles
    * - ``rst_reg_n``
      - 200 ns
-     - 4 ``clk_reg`` cycles
+     - 4 ``clk_reg`` cycles, 5 ``clk`` cycles
 
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -779,7 +809,8 @@ Scan
 In scan shift ``test_mode`` and ``scan_en`` are 1 and both clocks run at
 40 ns. In capture ``test_mode`` is 1 and ``scan_en`` is 0. ``test_mode`` takes
 every reset directly from its pin, so no flop is reset by the data being
-shifted. The SRAMs are deselected while ``scan_en`` is 1. There are 20
+shifted. In test mode each reset acts on its own domain only, so ``rst_n``
+does not reset the register port. The SRAMs are deselected while ``scan_en`` is 1. There are 20
 chains, numbered as ``scan_in`` and ``scan_out``. Chains 0 to 15 run through
 the bank controllers, bank b owning chains 4b to 4b+3, and each holds 1,178
 or 1,179 flops. Chains 16 to 18 (``clk``) and 19 (``clk_reg``) run through the

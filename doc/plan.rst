@@ -463,7 +463,10 @@ idle and ``reg_req`` is 1. It loads ``reg_write``, ``reg_addr`` and
 crossing is idle and the domain is out of reset, so a reset can never change
 them under a write that the core is about to do. The core side synchronises
 the level, does the access once, loads its read-data register (no reset) and
-raises ``ack_to_reg``. The ``clk_reg`` side synchronises that acknowledge,
+raises ``ack_to_reg``. It takes no access while the core is in reset, because
+the reset holds ``ack_to_reg`` at 0 while the synchronised level may still
+be 1, and an access then would reload the read-data register under an
+acknowledge that is already crossing. The ``clk_reg`` side synchronises that acknowledge,
 loads ``reg_rdata`` and raises ``reg_ack``. When the master drops ``reg_req``,
 the unit drops ``req_to_core`` and ``reg_ack``, the core drops its
 acknowledge, and the crossing is idle once the synchronised acknowledge is
@@ -487,16 +490,27 @@ release through a two-flop synchroniser on ``clk_reg``) or by the core reset.
 The core reset's assertion is synchronised into ``clk_reg`` with two flops
 and clears the domain synchronously, so ``reg_ack`` changes only on
 ``clk_reg`` edges unless ``rst_reg_n`` itself is asserted. The core's
-read-data register has no reset, so an acknowledge that is already crossing
-can still bring valid data.
+read-data register has no reset and keeps its word through the reset, so an
+acknowledge that is already crossing still brings valid data.
 
 Both resets must be low for at least 200 ns with both clocks running. For
 ``rst_n`` this is 15 ``clk`` cycles and 4 ``clk_reg`` cycles. The core reset
-reaches the ``clk_reg`` domain within 3 ``clk_reg`` cycles (150 ns), and that
-domain must have dropped ``req_to_core`` before the core leaves reset, or the
-core could see a stale request. The fourth cycle is margin for the
-asynchronous phase of ``rst_n`` against ``clk_reg``. The core's own path
-needs only 6 ``clk`` cycles (80 ns).
+reaches the ``clk_reg`` domain within 3 ``clk`` cycles plus 3 ``clk_reg``
+cycles, and that domain must have dropped ``req_to_core`` before the core
+leaves reset, or the core could see a stale request. The fourth ``clk_reg``
+cycle is margin for the asynchronous phase of ``rst_n`` against ``clk_reg``.
+The core's own path needs only 6 ``clk`` cycles (80 ns).
+
+``rst_reg_n`` drops ``req_to_core`` at once, and the core can still take the
+request if its synchroniser caught the level. That access and its
+acknowledge are over 4 ``clk`` edges after the fall, so ``rst_reg_n`` must
+also last 5 ``clk`` cycles. Otherwise, with ``clk`` slower than ``clk_reg``,
+the port could leave reset and start the next access while that acknowledge
+is still on its way, and take it for the new one. A read would then return
+the cut request's word, and a write could be lost, because the early
+acknowledge lets the master move on and reload the hold registers before the
+core has done it. At the nominal clocks the
+200 ns are 15 ``clk`` cycles.
 
 While ``test_mode`` is 1 every reset is taken from its pin by a mux after the
 synchronisers and the reset pipeline, so that shifting never resets a flop.
@@ -940,7 +954,9 @@ parallel. With idle banks the ownership exchange adds 8 cycles: 2 to the
 grant, 5 from the engine's last operation to ``test_req`` low (the drain of
 the compare pipeline and the fail capture), and 1 for the grant to fall. A
 run therefore takes operations + 8 cycles, and ``test=march`` reads 20,488
-from ``BIST_CYCLES``. Against the limit of 24,576 that leaves 4,088 cycles
+from ``BIST_CYCLES``. An empty program (``MARCH_ELEMENT0`` with ``ENABLE``
+= 0) takes 9 cycles, because its grant cycle carries no operation. Against
+the limit of 24,576 that leaves 4,088 cycles
 (17%) of margin, which only the drain of functional traffic queued at
 ``START`` can use up.
 

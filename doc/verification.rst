@@ -18,8 +18,9 @@ Testbenches
      - Runs
    * - ``smem_tb`` (top)
      - workload, latency, contention, fairness, same_row, regs, march, march_fault,
-       bist_traffic, reset_core, reset_reg and reset_both in the sign-off runs, and in
-       ``make sim`` also meet, reset_transfer and a second reset_both from random state. Every
+       bist_traffic, reset_core, reset_reg and reset_both in the sign-off runs. ``make sim``
+       adds meet, reset_transfer, a second reset_both from random state, reset_ack and
+       reset_reg_cut, and repeats the reset and register tests at other clock periods. Every
        response is checked against a scoreboard, and a cycle model of the scheduling rules
        predicts the issue edge of every request.
    * - ``smem_bank_tb`` (controller)
@@ -27,9 +28,19 @@ Testbenches
        controller output in every cycle.
 
 The sign-off command takes the top bench's runs from ``design.json``, which holds twelve, the
-most that the command allows for one bench. The three runs that came later therefore run only in
-``make sim``. ``tb/run_bench.sh`` (``make sim``) builds both benches in Verilator and runs all
-eighteen in about 7 s of simulation, after a build of about five minutes.
+most that the command allows for one bench. ``tb/run_bench.sh`` (``make sim``) builds both
+benches in Verilator and runs all 39 (36 at the top, 3 at the controller) in about 25 s of
+simulation, after a build of about four minutes, and fails if any run fails. CI runs it as the
+step "testbench runs", and ``make own-checks`` as ``bench-runs``, so every run is in a gate. The
+mutant check and the gate-level runs use only the twelve sign-off runs.
+
+Most runs use the nominal clocks, ``clk`` at 13.333 ns and ``clk_reg`` at 50 ns with a phase
+drawn from the seed. ``+period_ns``, ``+reg_period_ns`` and ``+reg_phase_ns`` set other clocks.
+The reset and register runs are repeated with ``clk_reg`` at 75 to 200 ns (more than four
+``clk`` periods) and with ``clk`` at 80 to 160 ns (slower than ``clk_reg``). The bench then holds
+each reset for the longest figure of its row in the minimum lengths of "Haskovo-SMEM ports and
+registers" and takes its timing checks from the same section (``reg_ack`` low within 3 ``clk``
+plus 3 ``clk_reg`` cycles of ``rst_n`` falling, and the bound on the handshake's length).
 
 The macro model ``tb/sram_model.sv`` drives the inverse of the word until 3 ns after the falling
 edge, so a capture at the wrong time shows, and it plants stuck-at bits from plusargs. It also
@@ -89,11 +100,29 @@ another run. A row that names a run that was not repeated says so.
        netlists of each level.
      - pass (RTL and gate level)
    * - Each reset in each cycle of a ``clk``/``clk_reg`` transfer
-     - ``test=reset_transfer``: ``rst_n`` alone, ``rst_reg_n`` alone and both, each for 200 ns,
-       starting in each of 40 successive ``clk`` cycles after ``reg_req`` rises, so across the
-       request crossing, the access, the acknowledge crossing and the fall of ``reg_ack``, for a
-       read and for a write (240 resets). ``test=reset_core``, ``test=reset_reg`` and
-       ``test=reset_both`` hit the same handshake at ``clk_reg`` steps.
+     - ``test=reset_transfer``: ``rst_n`` alone, ``rst_reg_n`` alone and both, each at the
+       minimum length, starting in each of 40 successive ``clk`` cycles after ``reg_req`` rises,
+       so across the request crossing, the access, the acknowledge crossing and the fall of
+       ``reg_ack``, for a read and for a write (240 resets), at the nominal clocks, with
+       ``clk_reg`` at 137.8 ns and with ``clk`` at 80 ns. ``test=reset_core``,
+       ``test=reset_reg`` and ``test=reset_both`` hit the same handshake at ``clk_reg`` steps.
+     - pass
+   * - ``rst_n`` in each ``clk_reg`` cycle of an acknowledge crossing
+     - ``test=reset_ack``: a read of ``MARCH_ELEMENT4`` and a write of ``BIST_BACKGROUND``, each
+       set away from its reset value, with ``rst_n`` asserted at several points of every
+       ``clk_reg`` cycle from the edge that takes the access to one cycle after ``reg_ack``
+       rises. An acknowledge before the release must return the value held before the access,
+       one after it the restarted access's. Runs at ``clk_reg`` 50, 75, 100, 137.8 and 200 ns
+       and at ``clk`` 80 ns. Before the read-data register was held through a core reset, the
+       runs at 75 ns and slower failed (``reg_rdata 00000097 ..., expected 00000fca``); at
+       50 ns the reload came after the register port's own reset in simulation.
+     - pass
+   * - ``rst_reg_n`` cutting a request short
+     - ``test=reset_reg_cut``: ``rst_reg_n`` falls at steps across the take of a read, and a
+       different access starts at the release and must get its own word. Runs at the nominal
+       clocks and at ``clk`` 80, 120 and 160 ns. With ``+reg_reset_ns=200`` at ``clk`` 160 ns,
+       shorter than the 5 ``clk`` cycles of the minimum, it fails as the specification says
+       (the cut read's word returned, and a write lost); that run is not in the gate.
      - pass
    * - Fixed latency on every bank
      - ``test=latency``: every bank, lone reads (R port), two reads (both ports) and a write with
@@ -168,7 +197,7 @@ another run. A row that names a run that was not repeated says so.
        ``+test=reset``, ``test=bist_traffic``
      - pass
    * - R7, S4 ``reg_ack`` during a core reset
-     - ``test=reset_core``, ``test=reset_transfer``, ``test=reset_both``
+     - ``test=reset_ack``, ``test=reset_core``, ``test=reset_transfer``, ``test=reset_both``
      - pass
    * - R11 Port rule with one issue bit per lane
      - ``test=latency``, ``test=same_row``, ``test=contention`` (the response lane of every reply)
@@ -377,8 +406,13 @@ Known limits
 - The top bench cannot see the edge at which a bank's ``bist_own_q`` changes, so the model's
   idle check runs only in the bank bench. In the top bench the idle cycles rest on the RTL
   assertion, and the bench checks that no functional access issues to an owned bank.
-- ``test=meet``, ``test=reset_transfer`` and the random-start ``test=reset_both`` are not among
-  the twelve sign-off runs, so the mutant check and the gate-level runs do not use them.
+- The runs of ``make sim`` beyond the twelve sign-off runs (meet, reset_transfer, the
+  random-start reset_both, reset_ack, reset_reg_cut and the runs at other clock periods) are
+  gated by CI and ``make own-checks``, but the mutant check and the gate-level runs do not use
+  them.
+- ``test=reset_ack`` at the nominal clocks passed before the read-data mend too. In zero-delay
+  simulation the register port's reset came before the reload there, and the mixed word of a
+  sample during the reload needs a metastable flop, which simulation does not model.
 - A register access that meets the end of a BIST run in the same ``clk`` cycle has a free
   outcome, and no test aims at that cycle.
 - Scan and ``test_mode`` are held at 0 in every testbench run. The chains are covered by the

@@ -4,19 +4,19 @@ smem,bench_cycles,3046
 smem,bench_march_cycles,20488
 smem,bench_read_latency_cycles,8
 smem,bench_read_latency_spread_cycles,0
-smem,cell_area_um2,296318
+smem,cell_area_um2,296937
 smem,core_area_um2,8.39936e+06
 smem,die_area_um2,8.50451e+06
-smem,excepted_endpoints,1604
+smem,excepted_endpoints,1608
 smem,exceptions,12
-smem,hold_slack_ns,0.056875
+smem,hold_slack_ns,0.07603
 smem,max_delays_ns,103.333
 smem,period_ns,13.333
-smem,power_mw,169.949
-smem,setup_slack_ns,0.133786
-smem,synth_cells,18634
-smem,timed_endpoints,26734
-smem,wire_length_um,3.49004e+06
+smem,power_mw,169.77
+smem,setup_slack_ns,0.184613
+smem,synth_cells,18628
+smem,timed_endpoints,26736
+smem,wire_length_um,3.4729e+06
 smem_bank,bench_accesses_per_cycle,4
 smem_bank,bench_cycles,3046
 smem_bank,bench_march_cycles,20488

@@ -162,7 +162,11 @@ module smem_tb;
 
   // Register port master and monitor
   bit          master_abort;
+  real         reg_req_time;
   real         reg_ack_time;
+  real         reg_release_time;
+  real         reg_ack_fall_time;
+  bit          reg_after_reset;
   bit          reg_ack_prev;
   logic [31:0] reg_rdata_prev;
   logic [31:0] background_value;
@@ -196,6 +200,28 @@ module smem_tb;
       2: return "dma";
       default: return "net";
     endcase
+  endfunction
+
+  // Minimum reset lengths at the running clocks
+  function automatic real longest(input real a, input real b, input real c);
+    real result = a;
+    if (b > result)
+      result = b;
+    if (c > result)
+      result = c;
+    return result;
+  endfunction
+
+  function automatic real core_reset_min();
+    return longest(200.0, 15.0 * period_ns, 4.0 * reg_period_ns);
+  endfunction
+
+  function automatic real reg_reset_min();
+    return longest(200.0, 4.0 * reg_period_ns, 5.0 * period_ns);
+  endfunction
+
+  function automatic real both_reset_min();
+    return longest(core_reset_min(), reg_reset_min(), 0.0);
   endfunction
 
   // Reference memory
@@ -629,9 +655,11 @@ module smem_tb;
       if (ack_now && reg_ack_prev && reg_rdata !== reg_rdata_prev)
         fail($sformatf("reg_rdata changed from %08h to %08h while reg_ack was high",
                        reg_rdata_prev, reg_rdata));
-      if (core_reset_low && $realtime - core_reset_fall > 3 * reg_period_ns && ack_now)
-        fail("reg_ack high more than 3 clk_reg cycles into a core reset");
+      if (core_reset_low && $realtime - core_reset_fall > 3 * reg_period_ns + 3 * period_ns && ack_now)
+        fail("reg_ack high more than 3 clk_reg cycles and 3 clk cycles into a core reset");
     end
+    if (!ack_now && reg_ack_prev)
+      reg_ack_fall_time = last_reg_rise;
     reg_ack_prev = ack_now;
     reg_rdata_prev = reg_rdata;
   endfunction
@@ -640,6 +668,13 @@ module smem_tb;
     #1;
     reg_tick();
   end
+
+  // Resets seen by the register port
+  always @(negedge rst_n or negedge rst_reg_n)
+    reg_after_reset = 1'b1;
+
+  always @(posedge rst_n or posedge rst_reg_n)
+    reg_release_time = $realtime + 3 * reg_period_ns;
 
   always @(reg_ack or reg_rdata)
     if (reg_checks_on && rst_reg_n === 1'b1 && $realtime != last_reg_rise)
@@ -710,9 +745,9 @@ module smem_tb;
         requests[pending[p][k]].droppable = 1'b1;
     fork
       begin
-        #(3 * reg_period_ns + 0.5);
+        #(3 * reg_period_ns + 3 * period_ns + 0.5);
         if (reg_checks_on && reg_ack !== 1'b0)
-          fail("reg_ack still high 3 clk_reg cycles after rst_n fell");
+          fail("reg_ack still high 3 clk_reg cycles and 3 clk cycles after rst_n fell");
       end
     join_none
   endtask
@@ -759,7 +794,37 @@ module smem_tb;
     reg_addr = address;
     reg_wdata = data;
     reg_req = 1'b1;
+    reg_req_time = $realtime;
   endtask
+
+  // Handshake length
+  // An acknowledge seen while a reset is low belongs to an access done before it, so it is not
+  // timed. The register-port domain is taken to leave reset 3 clk_reg cycles after the later
+  // release. An access raised soon after the last reg_ack fell also waits for that handshake
+  // to clear.
+  function automatic void check_ack_time();
+    real   from = reg_req_time;
+    real   limit = 5 * reg_period_ns + 4 * period_ns;
+    string first = "";
+    string detail;
+
+    if (rst_n !== 1'b1 || rst_reg_n !== 1'b1)
+      return;
+    if (reg_release_time > from)
+      from = reg_release_time;
+    if (reg_after_reset) begin
+      limit += 3 * reg_period_ns + 4 * period_ns;
+      first = ", first access after a reset";
+    end
+    if (reg_ack_fall_time >= 0.0 && reg_req_time - reg_ack_fall_time < 4 * period_ns + 3 * reg_period_ns)
+      limit += 4 * period_ns + 3 * reg_period_ns;
+    detail = $sformatf("reg_req rose %0.1f ns after the last reg_ack fell%s",
+                       reg_req_time - reg_ack_fall_time, first);
+    if (last_reg_rise - from > limit + 0.01)
+      fail($sformatf("reg_ack for register %02h rose %0.1f ns after reg_req or the release, limit %0.1f ns (%s)",
+                     reg_addr, last_reg_rise - from, limit, detail));
+    reg_after_reset = 1'b0;
+  endfunction
 
   task automatic reg_complete(output logic [31:0] rdata, output bit acked, input int hold = 0,
                               input int timeout = 80);
@@ -774,6 +839,7 @@ module smem_tb;
         acked = 1'b1;
         rdata = reg_rdata;
         reg_ack_time = $realtime;
+        check_ack_time();
       end else if (++waited > timeout) begin
         fail($sformatf("no reg_ack for register %02h", reg_addr));
         reg_req = 1'b0;
@@ -867,10 +933,12 @@ module smem_tb;
   endtask
 
   // Contents of the tested banks are undefined afterwards. With no traffic during the run the
-  // scheduler state is unchanged, so the cycle model can take over again.
+  // scheduler state is unchanged, so the cycle model can take over again. The time-out is given
+  // for the nominal clk and grows with a slower one.
   task automatic bist_wait(output logic [31:0] status, input real timeout_ns,
                            input real poll_ns = 2000.0);
     real started = $realtime;
+    timeout_ns *= longest(1.0, period_ns / 13.333, 0.0);
     do begin
       #(poll_ns);
       reg_read(REG_BIST_STATUS, status);
@@ -987,7 +1055,11 @@ module smem_tb;
     awaiting_ready = 1'b0;
     ready_release_edges = 0;
     master_abort = 1'b0;
+    reg_req_time = 0.0;
     reg_ack_time = 0.0;
+    reg_release_time = 0.0;
+    reg_ack_fall_time = -1.0;
+    reg_after_reset = 1'b0;
     reg_ack_prev = 1'b0;
     reg_rdata_prev = '0;
     background_value = '0;
@@ -1025,6 +1097,8 @@ module smem_tb;
 
   // The pins start high for a moment, so that flops with an asynchronous reset see a falling edge.
   task automatic power_on_reset(input real length_ns = 250.0);
+    if (length_ns < both_reset_min())
+      length_ns = both_reset_min();
     #(1.0);
     rst_n = 1'b0;
     rst_reg_n = 1'b0;
@@ -1084,13 +1158,16 @@ module smem_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 13.333;
+    if (!$value$plusargs("reg_period_ns=%f", reg_period_ns))
+      reg_period_ns = 50.0;
     random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 0)
       random_state = 32'h1234_5678;
     read_faults();
 
     // clk_reg runs free of clk, with a seed-dependent phase that is no multiple of either period
-    reg_phase_ns = 3.71 + 4.13 * real'(seed % 11);
+    if (!$value$plusargs("reg_phase_ns=%f", reg_phase_ns))
+      reg_phase_ns = 3.71 + 4.13 * real'(seed % 11);
     $display("test %s, seed %0d, clk %0.3f ns, clk_reg %0.1f ns from %0.2f ns", test_name, seed,
              period_ns, reg_period_ns, reg_phase_ns);
 
@@ -1117,6 +1194,7 @@ module smem_tb;
       "reset_transfer": watchdog_ns = 900_000.0;
       default:       watchdog_ns = 400_000.0;
     endcase
+    watchdog_ns *= longest(1.0, period_ns / 13.333, reg_period_ns / 50.0);
     fork
       begin
         #(watchdog_ns);
@@ -1143,6 +1221,8 @@ module smem_tb;
       "reset_both":   test_reset_both();
       "meet":         test_meet();
       "reset_transfer": test_reset_transfer();
+      "reset_ack":    test_reset_ack();
+      "reset_reg_cut": test_reset_reg_cut();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

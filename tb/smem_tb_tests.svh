@@ -319,6 +319,7 @@
     logic [11:0] march_values [8];
     logic [11:0] short_program [8] = '{12'h023, 12'h001, 12'h0, 12'h0, 12'h0, 12'h0, 12'h0, 12'h0};
     logic [11:0] empty_program [8] = '{12'h0, 12'h021, 12'h0, 12'h0, 12'h0, 12'h0, 12'h0, 12'h0};
+    real         reg_period_saved;
 
     check_reset_registers("after reset");
     for (int k = 0; k < FAIL_LOG_DEPTH; k++)
@@ -386,14 +387,17 @@
     end
 
     // Fields changed after the capture edge
-    // The core takes a request within three clk cycles, before the next clk_reg edge at
-    // 50 ns, so clk_reg runs at 20 ns here. The crossing does not depend on the clock
-    // ratio, and a reload of the hold registers during the access then reaches the core.
+    // The core takes a request two or three clk cycles after the capture edge, which can be
+    // before the next clk_reg edge, so clk_reg runs at 20 ns here. The crossing does not depend
+    // on the clock ratio, and a reload of the hold registers during the access then reaches the
+    // core. The crossing must be idle when reg_req rises, so that the access is taken at the
+    // next edge, and it clears up to 3 clk cycles and 3 clk_reg cycles after reg_ack falls.
+    reg_period_saved = reg_period_ns;
     reg_period_ns = 20.0;
     for (int k = 0; k < 2; k++) begin
       bit acked;
       logic [31:0] value = random32();
-      repeat (8) reg_sync();
+      repeat (5 + 3 * int'($ceil(period_ns / reg_period_ns))) reg_sync();
       if (k == 0)
         reg_begin(1'b1, REG_BIST_BACKGROUND, value);
       else
@@ -411,7 +415,7 @@
       if (k == 0)
         background_value = value;
     end
-    reg_period_ns = 50.0;
+    reg_period_ns = reg_period_saved;
     repeat (4) reg_sync();
     reg_expect(REG_BIST_BACKGROUND, '1, background_value, "BIST_BACKGROUND written with fields changed after capture");
     reg_expect(REG_MARCH_ELEMENT + 8'd7, MARCH_MASK, 32'(march_values[7]),
@@ -671,9 +675,10 @@
     // Minimum length and longer, in mid-traffic
     set_registers_away_from_reset();
     traffic_start(32, 50, 0, 0);
-    core_reset_in_traffic(200.0, "core reset of 200 ns");
+    core_reset_in_traffic(core_reset_min(), $sformatf("core reset of %0.1f ns", core_reset_min()));
     set_registers_away_from_reset();
-    core_reset_in_traffic(700.0, "core reset of 700 ns");
+    core_reset_in_traffic(core_reset_min() + 500.0,
+                          $sformatf("core reset of %0.1f ns", core_reset_min() + 500.0));
     traffic_stop();
 
     // A failing result is cleared
@@ -684,7 +689,7 @@
       if (!status[STATUS_FAIL])
         fail($sformatf("BIST_STATUS %08h, the planted fault was not found", status));
       cycles(5);
-      core_reset_pulse(200.0);
+      core_reset_pulse(core_reset_min());
       while (awaiting_ready)
         cycles(1);
       check_reset_registers("core reset after a failing run");
@@ -698,7 +703,7 @@
     #(15_000.0);
     traffic_start(32, 50, 0, 0);
     cycles(100);
-    core_reset_pulse(200.0);
+    core_reset_pulse(core_reset_min());
     while (awaiting_ready)
       cycles(1);
     cycles(200);
@@ -719,8 +724,8 @@
           reg_complete(data, acked, 0, 200);
           begin
             repeat (k) reg_sync();
-            #(5.0 + 5.0 * k);
-            core_reset_pulse(200.0);
+            #((0.1 + 0.1 * k) * reg_period_ns);
+            core_reset_pulse(core_reset_min());
           end
         join
         if (!acked)
@@ -754,7 +759,7 @@
         for (int half = 0; half < 2; half++) begin
           logic [31:0] old = background_value;
           logic [31:0] value = random32();
-          real length = (k % 3 == 2) ? 400.0 : 200.0;
+          real length = (k % 3 == 2) ? 2.0 * reg_reset_min() : reg_reset_min();
           bit acked;
           reg_sync();
           reg_begin(read == 0, REG_BIST_BACKGROUND, value);
@@ -763,7 +768,7 @@
             reg_complete(data, acked, 0, 200);
             begin
               repeat (k) reg_sync();
-              #((half != 0) ? 24.0 : 9.0);
+              #(((half != 0) ? 0.48 : 0.18) * reg_period_ns);
               rst_reg_n = 1'b0;
               master_abort = 1'b1;
               reg_req = 1'b0;
@@ -803,7 +808,7 @@
     bist_start(4'hF);
     #(10_000.0);
     rst_reg_n = 1'b0;
-    #(200.0);
+    #(reg_reset_min());
     rst_reg_n = 1'b1;
     bist_wait(status, 200_000.0);
     if (!status[STATUS_DONE] || status[STATUS_FAIL])
@@ -840,7 +845,7 @@
     reg_req = 1'b0;
     for (int p = 0; p < PORTS; p++)
       req_valid[p] = 1'b0;
-    power_on_reset(200.0);
+    power_on_reset(both_reset_min());
     check_reset_registers("after both resets from a random start");
 
     // Full function
@@ -866,7 +871,7 @@
       fail($sformatf("BIST_STATUS %08h after a run with no banks", data));
 
     // Both resets in each clk_reg cycle of a register write, at four points of the cycle
-    for (int k = 0; k < 7; k++)
+    for (int k = 0; k < 6 + int'($ceil(3.0 * period_ns / reg_period_ns)); k++)
       for (int step = 0; step < 4; step++) begin
         logic [31:0] value = random32();
         bit acked;
@@ -882,7 +887,7 @@
             master_abort = 1'b1;
             reg_req = 1'b0;
             core_reset_assert();
-            #(200.0);
+            #(both_reset_min());
             rst_reg_n = 1'b1;
             core_reset_release();
           end
@@ -1002,7 +1007,7 @@
         end
         if (kind != 1)
           core_reset_assert();
-        #(200.0);
+        #(kind == 0 ? core_reset_min() : (kind == 1 ? reg_reset_min() : both_reset_min()));
         rst_reg_n = 1'b1;
         if (kind != 1) begin
           core_reset_release();
@@ -1049,11 +1054,218 @@
 
   // Each reset at its minimum length in each clk cycle of a register access, from the rise of
   // reg_req to the fall of reg_ack
+  // With clk slower than clk_reg the step is a quarter of a clk_reg cycle instead.
   task automatic test_reset_transfer();
+    real step_ns = (period_ns < reg_period_ns) ? period_ns : reg_period_ns / 4.0;
+    int  steps = int'((8.0 * reg_period_ns + 10.0 * period_ns) / step_ns);
+
     traffic_start(32, 50, 0, 0);
     for (int kind = 0; kind < 3; kind++)
       for (int read = 0; read < 2; read++)
-        for (int step = 0; step < 40; step++)
-          reset_in_access(kind, read[0], 1.0 + step * period_ns);
+        for (int step = 0; step < steps; step++)
+          reset_in_access(kind, read[0], 1.0 + step * step_ns);
     traffic_stop();
+  endtask
+
+  // clk_reg edges from the edge that takes an access to the rise of reg_ack
+  task automatic crossing_edges(input bit read, input int settle, output int edges);
+    logic [31:0] data;
+    real         take;
+    bit          acked;
+
+    repeat (settle) reg_sync();
+    reg_begin(!read, read ? REG_MARCH_ELEMENT + 8'd4 : REG_BIST_BACKGROUND, random32());
+    take = last_reg_rise + reg_period_ns;
+    reg_complete(data, acked);
+    edges = int'((reg_ack_time - 2.0 - take) / reg_period_ns);
+  endtask
+
+  // A core reset at the minimum length, offset_ns into a clk_reg cycle of an acknowledge crossing.
+  // The master keeps reg_req until reg_ack, so an access whose acknowledge is lost restarts after
+  // the reset.
+  task automatic reset_in_crossing(input bit read, input int cycle, input real offset_ns,
+                                   input int settle, inout int outcomes [3]);
+    logic [7:0]  address = read ? REG_MARCH_ELEMENT + 8'd4 : REG_BIST_BACKGROUND;
+    logic [31:0] mask = read ? MARCH_MASK : '1;
+    logic [31:0] reset_value = read ? 32'(MARCH_C_MINUS[4]) : '0;
+    logic [31:0] held = random32() & mask;
+    logic [31:0] value = random32();
+    logic [31:0] data;
+    logic [31:0] readback;
+    logic [31:0] expected;
+    real         take;
+    bit          acked;
+    bit          restarted;
+    string       operation = read ? "read" : "write";
+    string       what = $sformatf("core reset %0.1f ns into clk_reg cycle %0d of a %s of register %02h",
+                                  offset_ns, cycle, operation, address);
+
+    if (held == reset_value)
+      held = ~held & mask;
+    reg_write_word(address, held);
+    repeat (settle) reg_sync();
+
+    reg_begin(!read, address, value);
+    take = last_reg_rise + reg_period_ns;
+    fork
+      reg_complete(data, acked, 0, 400);
+      begin
+        #(take + cycle * reg_period_ns + offset_ns - $realtime);
+        core_reset_pulse(core_reset_min());
+      end
+    join
+    while (awaiting_ready)
+      cycles(1);
+
+    // An acknowledge before the release belongs to the access done before the reset, and a later
+    // one to the access restarted after it.
+    restarted = acked && reg_ack_time > core_reset_rise;
+    outcomes[restarted ? 2 : (reg_ack_time > core_reset_fall ? 1 : 0)]++;
+    if (acked) begin
+      expected = restarted ? reset_value : held;
+      if (data !== expected)
+        fail($sformatf("%s: reg_rdata %08h at reg_ack %0.1f ns after the take edge, expected %08h",
+                       what, data, reg_ack_time - 2.0 - take, expected));
+    end
+
+    reg_read(address, readback);
+    expected = (!read && restarted) ? value : reset_value;
+    if (readback !== expected)
+      fail($sformatf("%s: register reads %08h after the reset, expected %08h", what, readback,
+                     expected));
+    if (!read)
+      background_value = readback;
+  endtask
+
+  // A core reset in each clk_reg cycle of the acknowledge crossing, from the edge that takes the
+  // access to one cycle after reg_ack rises, at points no more than a clk cycle apart
+  task automatic test_reset_ack();
+    int settle = 3 + int'($ceil(3.0 * period_ns / reg_period_ns));
+    int steps = int'($ceil(reg_period_ns / period_ns));
+
+    if (steps < 2)
+      steps = 2;
+    for (int read = 0; read < 2; read++) begin
+      int    crossing = 0;
+      int    outcomes [3] = '{0, 0, 0};
+      string operation = read ? "read" : "write";
+      for (int k = 0; k < 4; k++) begin
+        int edges;
+        crossing_edges(read[0], settle, edges);
+        if (edges > crossing)
+          crossing = edges;
+      end
+      $display("%s: reg_ack rises up to %0d clk_reg edges after the take edge, %0d resets a cycle",
+               operation, crossing, steps);
+      for (int cycle = 0; cycle <= crossing + 1; cycle++)
+        for (int step = 0; step < steps; step++)
+          reset_in_crossing(read[0], cycle, (step + 0.5) * reg_period_ns / steps, settle, outcomes);
+      $display("%s: %0d acknowledged before the reset, %0d during it and %0d after it", operation,
+               outcomes[0], outcomes[1], outcomes[2]);
+    end
+  endtask
+
+  // A register-port reset that cuts a read of MARCH_ELEMENT4 short, falling offset_ns after the
+  // edge that takes it, then a read or write of BIST_BACKGROUND raised at the release. Either is
+  // acknowledged with the value BIST_BACKGROUND held before.
+  task automatic reset_cut_read(input bit write, input real offset_ns, input real length_ns,
+                                input int settle, inout int acked_before);
+    logic [7:0]  cut_address = REG_MARCH_ELEMENT + 8'd4;
+    logic [31:0] cut_value = random32() & MARCH_MASK;
+    logic [31:0] held = random32();
+    logic [31:0] value = random32();
+    logic [31:0] data;
+    logic [31:0] readback;
+    real         take;
+    bit          acked;
+    string       operation = write ? "write" : "read";
+    string       what = $sformatf("%s of register %02h at the release of a %0.1f ns rst_reg_n that fell %0.1f ns after the take edge of a read of %02h",
+                                  operation, REG_BIST_BACKGROUND, length_ns, offset_ns, cut_address);
+
+    // MARCH_ELEMENT4 holds 12 bits, so the two other words get higher bits set to stay distinct.
+    while (held[31:12] == '0)
+      held = random32();
+    while (value == held || value[31:12] == '0)
+      value = random32();
+
+    repeat (settle) reg_sync();
+    reg_write_word(cut_address, cut_value);
+    reg_write_word(REG_BIST_BACKGROUND, held);
+    repeat (settle) reg_sync();
+
+    // Read cut short, next access at the release
+    reg_begin(1'b0, cut_address, random32());
+    take = last_reg_rise + reg_period_ns;
+    master_abort = 1'b0;
+    fork
+      reg_complete(data, acked, 0, 400);
+      begin
+        #(take + offset_ns - $realtime);
+        rst_reg_n = 1'b0;
+        master_abort = 1'b1;
+        reg_req = 1'b0;
+        #(length_ns);
+        reg_begin(write, REG_BIST_BACKGROUND, value);
+        rst_reg_n = 1'b1;
+      end
+    join
+    master_abort = 1'b0;
+    if (acked) begin
+      acked_before++;
+      if (data !== cut_value)
+        fail($sformatf("read of %02h acknowledged before rst_reg_n fell %0.1f ns after its take edge returned %08h, expected %08h",
+                       cut_address, offset_ns, data, cut_value));
+    end
+
+    reg_complete(data, acked, 0, 400);
+    if (acked && data !== held)
+      fail($sformatf("%s: reg_rdata %08h%s, expected %08h", what, data,
+                     data === cut_value ? " (the word of the cut read)" : "", held));
+
+    // Both registers, read back at once
+    // A write acknowledged before it was done lets this read overtake it and return the old word.
+    // Another read once the crossing has settled tells a late write from a lost one.
+    reg_read(REG_BIST_BACKGROUND, readback);
+    if (readback !== (write ? value : held)) begin
+      logic [31:0] later;
+      repeat (settle) reg_sync();
+      reg_read(REG_BIST_BACKGROUND, later);
+      fail($sformatf("%s: BIST_BACKGROUND reads back %08h%s, expected %08h, and %08h %0d clk_reg cycles later",
+                     what, readback, (write && readback === held) ? " (the word before the write)" : "",
+                     write ? value : held, later, settle));
+      readback = later;
+    end
+    background_value = readback;
+    reg_read(cut_address, readback);
+    if (readback !== cut_value)
+      fail($sformatf("%s: register %02h reads back %08h, expected %08h", what, cut_address,
+                     readback, cut_value));
+  endtask
+
+  // rst_reg_n falling at points from half a clk_reg cycle before the edge that takes a read to
+  // 4 clk and 3 clk_reg cycles after it. +reg_reset_ns sets a length other than the minimum.
+  // Below the minimum, with clk slower than clk_reg, the core can acknowledge the cut read after
+  // the next access was taken, and that access then gets the cut read's word.
+  task automatic test_reset_reg_cut();
+    real length_ns;
+    real step_ns = longest(period_ns, reg_period_ns, 0.0) / 8.0;
+    real first_ns = -0.5 * reg_period_ns;
+    int  steps = int'($ceil((4.0 * period_ns + 3.5 * reg_period_ns) / step_ns));
+    int  settle = 3 + int'($ceil(3.0 * period_ns / reg_period_ns));
+    int  errors_before;
+
+    if (!$value$plusargs("reg_reset_ns=%f", length_ns))
+      length_ns = reg_reset_min();
+    $display("rst_reg_n held %0.1f ns (minimum %0.1f ns), falling %0d times from %0.1f ns in steps of %0.2f ns",
+             length_ns, reg_reset_min(), steps + 1, first_ns, step_ns);
+
+    for (int write = 0; write < 2; write++) begin
+      int    acked_before = 0;
+      string operation = write ? "write" : "read";
+      errors_before = errors;
+      for (int step = 0; step <= steps; step++)
+        reset_cut_read(write[0], first_ns + step * step_ns, length_ns, settle, acked_before);
+      $display("%s after the reset: %0d of %0d cut reads acknowledged before the fall, %0d errors",
+               operation, acked_before, steps + 1, errors - errors_before);
+    end
   endtask

@@ -9,14 +9,18 @@ CHECK_OPENROAD := openroad -no_init -no_splash -exit -python
 # The scripts import each other, and no bytecode cache belongs in the source tree
 export PYTHONDONTWRITEBYTECODE := 1
 
-SCAN_DB ?= build/bank/3_place.odb
-SCAN_NETLIST ?= $(CHECKS)/bank_place.v
+# The floorplan and scan checks read the placed databases, which is as far as
+# CI builds; own-checks and own-faults give them the final ones.
+CHECK_STAGE ?= 3_place
+BANK_CHECK_DB = build/bank/$(CHECK_STAGE).odb
+TOP_CHECK_DB = $(TOP_BUILD)/$(CHECK_STAGE).odb
+SCAN_NETLIST ?= $(CHECKS)/bank_$(CHECK_STAGE).v
 SCAN_TOP ?= smem_bank
 SCAN_CHAINS ?= 4
 
 .PHONY: check-floorplan check-floorplan-top check-floorplan-fault scan-sim scan-sim-top scan-sim-fault \
 	xcheck xcheck-fault targets targets-fault flat-timing flat-timing-fault own-checks own-faults \
-	check-spares check-spares-top check-spares-placed check-spares-fault
+	check-spares check-spares-top check-spares-placed check-spares-fault bench-runs bench-runs-fault
 
 # A bad input must fail with status 1 (not a crash) and on the row named by its pattern
 define expect_failure
@@ -30,28 +34,36 @@ endef
 # Floorplan and scan targets
 check-floorplan:
 	mkdir -p $(CHECKS)
-	$(CHECK_TIME) $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/floorplan_check.py --level bank \
+	$(CHECK_TIME) $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/floorplan_check.py --level bank --db $(BANK_CHECK_DB) \
 		--report $(CHECKS)/floorplan_bank.rpt
 
 check-floorplan-top:
 	mkdir -p $(CHECKS)
-	$(CHECK_TIME) $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/floorplan_check.py --level top \
+	$(CHECK_TIME) $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/floorplan_check.py --level top --db $(TOP_CHECK_DB) \
 		--report $(CHECKS)/floorplan_top.rpt
 
 check-floorplan-fault:
 	mkdir -p $(CHECKS)/faults
-	$(CHECK_TIME) $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/turn_macro.py build/bank/3_place.odb \
+	$(CHECK_TIME) $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/turn_macro.py $(BANK_CHECK_DB) \
 		$(CHECKS)/faults/bank_macro_r0.odb
 	$(call expect_failure,$(CHECK_TIME) $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/floorplan_check.py \
 		--db $(CHECKS)/faults/bank_macro_r0.odb,$(CHECKS)/faults/floorplan_macro.log,u_sram0/u_macro orientation +R0 .*FAIL)
 	printf 'set_routing_layers -signal met1-met5\n' > $(CHECKS)/faults/routing_layers.tcl
-	$(call expect_failure,$(CHECK_TIME) $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/floorplan_check.py \
+	$(call expect_failure,$(CHECK_TIME) $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/floorplan_check.py --db $(BANK_CHECK_DB) \
 		--settings $(CHECKS)/faults/routing_layers.tcl,$(CHECKS)/faults/floorplan_layers.log,routing setting .* met5 .*FAIL)
+	$(CHECK_TIME) $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/open_scan_link.py $(BANK_CHECK_DB) \
+		$(CHECKS)/faults/bank_open_link.odb --chain 1
+	$(call expect_failure,$(CHECK_TIME) $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/floorplan_check.py \
+		--db $(CHECKS)/faults/bank_open_link.odb,$(CHECKS)/faults/floorplan_chain.log,^chain 1 +broken after [0-9]+ flops .*FAIL)
 
 # Scan shift simulation
 CHECK_NETLIST_STAMP := $(call stamp,check_netlist,$(CHECK_SCRIPTS)/write_netlist.py)
 
-$(CHECKS)/bank_place.v: build/bank/3_place.odb $(CHECK_NETLIST_STAMP)
+$(CHECKS)/bank_%.v: build/bank/%.odb $(CHECK_NETLIST_STAMP)
+	mkdir -p $(CHECKS)
+	$(CHECK_TIME) $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/write_netlist.py $< $@
+
+$(CHECKS)/top_%.v: $(TOP_BUILD)/%.odb $(CHECK_NETLIST_STAMP)
 	mkdir -p $(CHECKS)
 	$(CHECK_TIME) $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/write_netlist.py $< $@
 
@@ -59,16 +71,12 @@ scan-sim: $(SCAN_NETLIST)
 	$(CHECK_TIME) python3 $(CHECK_SCRIPTS)/scan_sim.py --netlist $(SCAN_NETLIST) --top $(SCAN_TOP) \
 		--chains $(SCAN_CHAINS) --work $(CHECKS)/scan_sim --report $(CHECKS)/scan_sim.rpt
 
-$(CHECKS)/top_place.v: $(TOP_BUILD)/3_place.odb $(CHECK_NETLIST_STAMP)
-	mkdir -p $(CHECKS)
-	$(CHECK_TIME) $(CHECK_OPENROAD) $(CHECK_SCRIPTS)/write_netlist.py $< $@
-
-# The top's chains 0 to 15 pass through the banks, so the bank netlist goes in too
-scan-sim-top: $(CHECKS)/top_place.v $(CHECKS)/bank_place.v
+# The top's chains 0 to 15 pass through the banks, so the bank netlist of the same stage goes in too
+scan-sim-top: $(CHECKS)/top_$(CHECK_STAGE).v $(CHECKS)/bank_$(CHECK_STAGE).v
 	$(CHECK_TIME) python3 $(CHECK_SCRIPTS)/scan_sim.py --netlist $^ --top smem --chains 20 \
 		--work $(CHECKS)/scan_sim_top --report $(CHECKS)/scan_sim_top.rpt
 
-scan-sim-fault: $(CHECKS)/bank_place.v
+scan-sim-fault: $(CHECKS)/bank_$(CHECK_STAGE).v
 	mkdir -p $(CHECKS)/faults
 	python3 $(CHECK_SCRIPTS)/break_chain.py $< $(CHECKS)/faults/bank_broken_chain.v --chain 1
 	$(call expect_failure,$(CHECK_TIME) python3 $(CHECK_SCRIPTS)/scan_sim.py --netlist \
@@ -145,10 +153,27 @@ check-spares-fault:
 	mkdir -p $(CHECKS)/faults
 	$(call expect_failure,$(SPARE_CHECK) --level bank --placed-only --limit 10,$(CHECKS)/faults/spares.log,largest distance to a group, placed .*FAIL)
 
+# Testbench runs of make sim, on the RTL
+BENCH_TIME := timeout 1800
+
+bench-runs:
+	$(BENCH_TIME) bash tb/run_bench.sh $(CHECKS)/bench
+
+# smem_regs taking an access during a core reset, which reloads the read data that an
+# acknowledge already crossing then returns
+bench-runs-fault:
+	mkdir -p $(CHECKS)/faults/rtl
+	cp rtl/*.sv $(CHECKS)/faults/rtl/
+	sed -i 's/assign access = req_seen && !ack_to_reg && rst_n;/assign access = req_seen \&\& !ack_to_reg;/' \
+		$(CHECKS)/faults/rtl/smem_regs.sv
+	! cmp -s rtl/smem_regs.sv $(CHECKS)/faults/rtl/smem_regs.sv
+	$(call expect_failure,$(BENCH_TIME) bash tb/run_bench.sh $(CHECKS)/faults/bench $(CHECKS)/faults/rtl,$(CHECKS)/faults/bench.log,^FAIL .*test=reset_ack .seed=17 )
+
 # Every check runs even when an earlier one fails
 own-checks:
-	$(MAKE) -k check-floorplan check-floorplan-top check-spares check-spares-top scan-sim scan-sim-top xcheck \
-		targets flat-timing
+	$(MAKE) -k CHECK_STAGE=6_final check-floorplan check-floorplan-top check-spares check-spares-top scan-sim \
+		scan-sim-top xcheck targets flat-timing bench-runs
 
 own-faults:
-	$(MAKE) -k check-floorplan-fault check-spares-fault scan-sim-fault xcheck-fault targets-fault flat-timing-fault
+	$(MAKE) -k CHECK_STAGE=6_final check-floorplan-fault check-spares-fault scan-sim-fault xcheck-fault \
+		targets-fault flat-timing-fault bench-runs-fault

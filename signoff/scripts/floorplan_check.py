@@ -1,4 +1,4 @@
-# Floorplan and scan targets of a placed smem_bank or smem (run with openroad -python)
+# Floorplan and scan targets of a placed or final smem_bank or smem (run with openroad -python)
 
 import argparse
 import glob
@@ -11,7 +11,7 @@ import odb  # noqa: E402
 from report import Table, run  # noqa: E402
 
 FLOP = re.compile(r"^sky130_fd_sc_hd__s?e?df[a-z]+_\d+$")
-BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$")
+BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate\w*|dlymetal\w*)_\d+$")
 SYNC_FIRST = re.compile(r"(^|/)meta(\$|$)")
 BANK_ORIENT = {"u_bank0": "R0", "u_bank1": "MY", "u_bank2": "MX", "u_bank3": "R180"}
 
@@ -80,7 +80,7 @@ def check_utilisation(table, floorplan, placed):
     value = 100 * utilisation(floorplan)
     table.add("utilisation at floorplan (cells, taps, macros)", f"{value:.2f}%", "54% +/- 1 point",
               abs(value - 54.0) <= 1.0)
-    table.add("utilisation as placed", f"{100 * utilisation(placed):.2f}%", "reported", None)
+    table.add("utilisation in the checked database", f"{100 * utilisation(placed):.2f}%", "reported", None)
 
 
 # Macros and channels

@@ -14,7 +14,7 @@ import sram_model  # noqa: E402
 from report import Table, run  # noqa: E402
 
 FLOP = re.compile(r"^sky130_fd_sc_hd__s?e?df[a-z]+_\d+$")
-BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$")
+BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate\w*|dlymetal\w*)_\d+$")
 RESET_STAGES = r"(^|/)rst_q\b|(^|/)u_reset/"
 PERIOD_NS = 40.0
 
@@ -198,7 +198,10 @@ def main():
               [cell.reference("Q") for _, _, cell in watched])
     sram = sram_model.write(os.path.join(work, "sram_model.v"))
 
-    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=", "-o", os.path.join(work, "scan_tb.vvp"),
+    # The cell models put UNIT_DELAY on their flops and latches only, and we set it to 1 ns. With no delay at
+    # all, a flop one clock-tree buffer deeper than the flop before it took the new bit in the same edge
+    # (chain 3 of the controller after its tree stage came out 7 cycles short).
+    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=#1", "-o", os.path.join(work, "scan_tb.vvp"),
                "-s", "scan_tb", os.path.join(models, "primitives.v"), os.path.join(models, "sky130_fd_sc_hd.v"),
                sram] + [os.path.abspath(path) for path in args.netlist] + [os.path.join(work, "scan_tb.v")]
     result = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout)
