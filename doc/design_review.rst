@@ -108,7 +108,8 @@ First review
        acknowledge path is cleared while the core is in reset. The second
        review refined this (case S4).
      - ``test=reset_core``, which asserts ``rst_n`` in each phase of a
-       register handshake, and ``test=reset_both``
+       register handshake, ``test=reset_ack``, which does it in each
+       ``clk_reg`` cycle of the acknowledge crossing, and ``test=reset_both``
    * - R8
      - After R90, ``dout1`` faces away from the logic, 590 to 990 um of route
        away (116 to 170 fF against the 27.6 fF limit), and two ``addr1``
@@ -207,8 +208,10 @@ The amended plan was reviewed again and four more cases failed.
      - The assertion of ``rst_n`` is synchronised into ``clk_reg``, so
        ``reg_ack`` changes only on ``clk_reg`` edges. The asynchronous
        clear is kept for ``rst_reg_n`` alone. The core's read-data register
-       has no reset, so an acknowledge already crossing brings valid data.
-     - ``test=reset_core``
+       has no reset and the core takes no access while it is in reset, so an
+       acknowledge already crossing brings valid data.
+     - ``test=reset_ack`` (at ``clk_reg`` 50 to 200 ns and ``clk`` 80 ns),
+       ``test=reset_core``
 
 Found in integration
 --------------------
@@ -341,11 +344,12 @@ sign-off command's help before the work began.
      - The spare mix set against the cells of r17's ECO stages (plan,
        section Spare cells and decap fill)
 
-Review of the release 1.2 plan
-------------------------------
+Review of the center column plan
+--------------------------------
 
-The plan for release 1.2 (the center column narrowed from its measured wire
-demand) was reviewed against the requirements, release 1.1 and the sign-off
+The plan to narrow the center column from its measured wire demand, first
+meant for release 1.2 and now deferred (its flow is at commit ``b341ae2``),
+was reviewed against the requirements, release 1.1 and the sign-off
 command's help before the work began, for steps that would make a check, the
 release bars or a width trial fail or mislead.
 
@@ -408,8 +412,7 @@ release bars or a width trial fail or mislead.
        layout.
      - Flat timing (``make flat-timing``) on the routed 640 um development
        build in r20, which found the top's share of ``u_bank3/scan_out[2]``
-       at 8.034 of 8.0 ns at ss; that miss is open, and the release run has
-       not been made
+       at 8.034 of 8.0 ns at ss; that miss is open with the deferred column
    * - F5
      - The hand-off documents keep release 1.1's geometry: the pin order file
        holds each pin's coordinates and the 2,491.36 um die, and ``make
@@ -418,11 +421,11 @@ release bars or a width trial fail or mislead.
      - medium
      - ``make pin-order`` on the release build, and every release 1.1 figure
        in the integration notes and the README pictures made again from the
-       release 1.2 run.
-     - Not yet covered: the release run of release 1.2 has not been made,
-       so ``doc/pin_order_smem.csv``, ``doc/integration.rst`` and the README
-       pictures still describe release 1.1 (README, Release 1.2, in
-       progress)
+       release run of the narrower column.
+     - Not covered while the column is deferred. Release 1.2 keeps the
+       800 um column, its pin order equals ``doc/pin_order_smem.csv`` (``make
+       handoff`` in r21 found no difference), and its integration figures
+       and pictures come from the release run r21
 
 The remaining runs, ``test=workload`` and ``test=regs``, cover normal
 operation that no finding singled out. The workload run also gives the

@@ -795,7 +795,9 @@ port wins its slot.
 After ``rst_reg_n`` alone, the requester ports have run on without a break.
 
 The register-port domain leaves reset 2 or 3 ``clk_reg`` cycles after both
-``rst_reg_n`` and the core reset have been released. An access is started at a
+``rst_reg_n`` and the core reset have been released, where the core reset
+counts as released 2 or 3 ``clk`` cycles after ``rst_n`` rises, once its
+synchroniser has passed the release. An access is started at a
 ``clk_reg`` edge at which that domain is out of reset, the crossing is idle
 and ``reg_req`` is 1. A master may therefore raise ``reg_req`` during or right
 after either reset and wait for ``reg_ack``. The first access after a reset
@@ -812,6 +814,6 @@ every reset directly from its pin, so no flop is reset by the data being
 shifted. In test mode each reset acts on its own domain only, so ``rst_n``
 does not reset the register port. The SRAMs are deselected while ``scan_en`` is 1. There are 20
 chains, numbered as ``scan_in`` and ``scan_out``. Chains 0 to 15 run through
-the bank controllers, bank b owning chains 4b to 4b+3, and each holds 1,178
-or 1,179 flops. Chains 16 to 18 (``clk``) and 19 (``clk_reg``) run through the
+the bank controllers, bank b owning chains 4b to 4b+3, and each holds 1,186
+or 1,187 flops. Chains 16 to 18 (``clk``) and 19 (``clk_reg``) run through the
 top logic, and their lengths come with the hand-off views.

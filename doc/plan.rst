@@ -793,9 +793,14 @@ Without regions, the routed r09 top's worst horizontal cut across the column
 after the layer adjustments (met2 0.3, met4 0.1) and kept at two thirds of
 them, that gave W >= 770 um, and releases 1.0 and 1.1 had an 800 um column
 (``runs/r11_top_closure.rst``): a die of 2,491.36 x 3,413.60 um (8.50 mm2),
-whose column the top's cells covered to 10.9%.
+whose column the top's cells covered to 10.9%. Release 1.2 keeps that
+column.
 
-Release 1.2 sizes the column from a measurement of both sides.
+A narrower column was then sized from a measurement of both sides (run r20).
+That work is deferred: its flow stands at commit ``b341ae2``, and the top of
+release 1.2 is built with release 1.1's floorplan, placement and global route
+settings. The measurement is kept here because it sets the width of a later
+column.
 ``flow/smem/column_cuts.py`` (``make top-column-cuts``) reads a routed top
 (its wires) or a globally routed one (its route guides) and counts, every
 50 um up the column, the vertical wires on met2 and met4 that cross the cut,
@@ -828,16 +833,17 @@ Shares held back. Each layer adjustment is set from the worst cut, not from
 the column's average cover. Within 25 um of r19's worst cut, the cells cover
 up to 56% of a 50 um bin (7.9 signal pins a gcell), and wires shorter than a
 gcell, which the global router does not count, take up to 11.3% of met2's
-track length and 0.3% of met4's. met2 keeps 0.2: the local share scaled to
-the narrower column (14%) with room for the detailed router's detours. met4
-keeps 0.05, since only long wires use it. Release 1.1 had 0.3 and 0.1. The
+track length and 0.3% of met4's. The study set met2 to 0.2: the local share
+scaled to the narrower column (14%) with room for the detailed router's
+detours. met4 went to 0.05, since only long wires use it. The built top keeps
+0.3 and 0.1. The
 controllers' abstracts already block met2 and met4 above them, so the layer
 values act on the column and the channels; a region adjustment could only
 lower what they leave (design review, F1). That leaves
 1.85 x 0.8 + 0.89 x 0.95 = 2.33 usable vertical tracks per um.
 
-Placement. The density follows the width: 0.375 is release 1.1's 0.3
-scaled from 800 to 640 um, so that the units keep the height over which they
+Placement. In the study the density follows the width: 0.375 is the built
+top's 0.3 scaled from 800 to 640 um, so that the units keep the height over which they
 spread. Tried at 800 um first, it lowered the global route's worst cut from
 1,264 to 1,178 wires and the scheduler's span from 1,235-1,605 to
 1,213-1,523 um (design review, F3).
@@ -849,11 +855,13 @@ the response crossbar), 76.6% of 2.33 x 640.64 = 1,490 usable tracks: the
 same load as release 1.1's, on a column 20% narrower (1,128 and 75.7% in the
 development build that stands; 1,186 and 79.6% once routed). A 600 um column (the
 density scaled to 0.4) read 1,127 wires, 80.6% of its tracks, and lost
-0.14 ns more setup at the global route, so the column is 640 um (run r20).
+0.14 ns more setup at the global route, so the study chose 640 um (run r20).
+Its routed development build missed one controller output budget in flat
+timing (``u_bank3/scan_out[2]``, 8.034 of 8.0 ns at ss), which is open.
 
-The die is 2,331.28 x 3,413.60 um (7.96 mm2, 6.4% less than release 1.1's
-8.50 mm2). The met4 straps stay at release 1.1's pitch and width. Fewer
-straps were not tried: r19's worst drop, 0.84% of the 1.5% budget, lies in
+A 640 um column would give a die of 2,331.28 x 3,413.60 um (7.96 mm2, 6.4%
+less than the 8.50 mm2 of releases 1.1 and 1.2). The met4 straps would stay
+at their pitch and width. Fewer straps were not tried: r19's worst drop, 0.84% of the 1.5% budget, lies in
 the south of the column, about 1,460 um south of the nearest met5 supply
 pin, so the column's current runs up these straps (reasoned from the grid,
 not measured).
@@ -981,7 +989,8 @@ register and ``fail_rec``.
      - 4,714 (``runs/r01_queue_depth.rst``)
    * - Controller, per chain (four chains)
      - 1,149
-     - 1,178 or 1,179, stitched by location (``runs/r02_bank_place.rst``)
+     - 1,178 or 1,179, stitched by location (``runs/r02_bank_place.rst``), and 1,186 or 1,187
+       with the 32 spare flops of release 1.1
    * - Top, ``clk`` and ``clk_reg`` domains
      - 3,135
      - 3,073 as synthesised (``runs/r03_top_place.rst``), not yet stitched

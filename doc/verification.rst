@@ -290,9 +290,9 @@ Own checks, last run
 --------------------
 
 ``make -k own-checks`` (the floorplan checks, the spare checks, ``scan-sim``, ``scan-sim-top``,
-``xcheck``, ``targets`` and ``flat-timing``) ran in the release run r19 of release 1.1, on the
-routed layouts of both levels after their sign-off runs. Each check has a fault target
-(``make own-faults``) that feeds it a bad input.
+``xcheck``, ``targets``, ``flat-timing`` and ``bench-runs``) ran in the release run r21 of
+release 1.2, on the final layouts of both levels after their sign-off runs. Each check has a
+fault target (``make own-faults``) that feeds it a bad input.
 
 .. list-table::
    :header-rows: 1
@@ -303,17 +303,24 @@ routed layouts of both levels after their sign-off runs. Each check has a fault 
      - Note
    * - ``check-floorplan`` (controller)
      - pass
-     - 36 rows: utilisation, outline, macro orientations and channels, pins, layers, chains
+     - 36 rows on the final database: utilisation, outline, macro orientations and channels,
+       pins, layers, chains. Its fault target also opens one scan input of a copy of the
+       database, and the chain rows must fail
    * - ``check-floorplan-top``
      - pass
-     - 34 rows: orientations, channels (27.2 um), pins, layers, the 20 chains and their heads
+     - 34 rows on the final database: orientations, channels (27.2 um), pins, layers, the 20
+       chains and their heads
    * - ``check-spares``, ``check-spares-top``
      - pass
      - 17 and 21 rows: group spacing on the placed and final databases (89.4 and 186.0 um at worst against 100 and 200 um), share of cells, fixed placement, dont_touch, supplies, ties, open outputs, spare flops on chains and clocks, decap cells and capacitance, and at the top the eight revision straps reading 0x01
    * - ``scan-sim``, ``scan-sim-top``
      - pass
-     - every chain of both placed netlists shifted with 0s and 1s held in the reset stages
-       (6 and 31 rows)
+     - every chain of both final netlists shifted with 0s and 1s held in the reset stages
+       (6 and 31 rows): the controller's four chains of 1,186 or 1,187 flops, and at the top
+       chains 0 to 15 through the controllers and 16 to 19 of 1,024, 1,024, 1,024 and 79 flops.
+       The netlists leave out only cells without a signal output (taps, decap, fill, diodes),
+       and flops and latches get 1 ns of clock-to-Q, because with none a flop one clock-tree
+       buffer deeper than the one before it takes the new bit in the same edge
    * - ``xcheck``
      - pass
      - no control output unknown after reset (four-state Icarus run, 18 rows)
@@ -321,7 +328,7 @@ routed layouts of both levels after their sign-off runs. Each check has a fault 
      - pass
      - 41 rows from the final databases, timed with the sign-off run's extraction (the check
        refuses parasitics older than the layout) and the controller's final views; its clk
-       insertion delay at ss (mean 5.625 ns, 2.226 to 6.398 ns over 3,076 registers) counts the
+       insertion delay at ss (mean 5.676 ns, 2.313 to 6.538 ns over 3,076 registers) counts the
        controllers' clock pins, which the tree reaches about 3.2 ns early so that their own
        insertion delay lands their flops level with the top's. Until r16 the check timed the
        top with the views of a placed controller from the session before (clk mean 5.53 ns in
@@ -330,15 +337,21 @@ routed layouts of both levels after their sign-off runs. Each check has a fault 
      - pass
      - 96 rows. Both final netlists, the routed wires extracted with the kit's maximum rules
        (ss) and minimum rules (ff), every loaded driver annotated, one session per mode and
-       corner. Setup +0.133 ns at ss and hold +0.062 ns at ff in every mode, every path across
+       corner. Setup +0.209 ns at ss and hold +0.070 ns at ff in every mode, every path across
        the partition boundary, and every controller budget in all four contexts (the table in
        "Controller budgets in the four contexts" of the integration notes). The controllers'
-       registers are clocked level with the top's port registers (within 0.01 ns at ss and ff).
+       registers are clocked level with the top's port registers (within 0.035 ns at ss and
+       0.02 ns at ff).
        In the 1.1 build r18 the check failed the controllers' input hold budget at
        ``u_bank0/tbus[28]`` by 0.029 ns, which the top's ECO now prevents. On the r09 layout,
        whose tree reached the controllers' registers 1.9 ns (ss) before the top's, the check
        failed the controllers' output hold and ``scan_in`` setup budgets, and on r11 (0.6 ns
        early) the output hold budget.
+   * - ``bench-runs``
+     - pass
+     - the 39 runs of ``make sim`` (``39 passed, 0 failed``). Its fault target builds the bench
+       on a copy of the RTL with the register unit's old access condition and must see
+       ``test=reset_ack +seed=17`` fail
 
 The first flat run on routed data read the sign-off run's SPEF files merged into one; it left
 55,743 drivers unannotated, as the extractor there escapes the slashes inside the controller's
