@@ -132,11 +132,11 @@ the arrival of its clock at the corner in question (1.94 ns for ``clk`` and
 register output comes straight from a register. The register port's pins are
 synchronous to ``clk_reg``.
 
-A register access takes about 4 ``clk_reg`` cycles plus 3 ``clk`` cycles from
-``reg_req`` to ``reg_ack`` while the core is running, about 240 ns at the
-nominal clocks, and at most 5 ``clk_reg`` cycles plus 4 ``clk`` cycles. The port has no time-out, so a master that needs one must
-provide it. ``reg_rdata`` is loaded at every acknowledge and holds its value
-until the next one.
+The time from ``reg_req`` to ``reg_ack`` of a register access, and its
+longer cases, are given in "Haskovo-SMEM ports and registers", section
+"Handshake". The port has no time-out, so a master that needs one must
+provide it and size it from that section. ``reg_rdata`` is loaded at every
+acknowledge and holds its value until the next one.
 
 Controller budgets in the four contexts
 ---------------------------------------
