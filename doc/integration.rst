@@ -424,7 +424,7 @@ Hand-off views
    * - Netlist
      - ``<level>.v``, and ``<level>_power.v`` with the ``VPWR`` and ``VGND`` connections. Fill and tap cells are left out.
    * - LEF
-     - ``<level>.lef``, the abstract with signal pins, obstructions, the met5 supply pins and the antenna areas of the cells on each pin
+     - ``<level>.lef``, the abstract with signal pins, obstructions, the met5 supply pins and antenna values on each signal pin: on an output, the gate and diffusion areas of the cells on its net; on an input, a gate area that leaves room for the level's own wires between the pin and its gates, so that a check that reads only the pin's areas holds the ratio of the whole net (the script's notes, ``flow/smem/bank_lef.py``, give the rule)
    * - Liberty
      - ``<level>_<corner>.lib`` at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
    * - SPEF

@@ -69,8 +69,9 @@ $(HANDOFF_TOP_SPEF): $(HANDOFF_TOP)/smem_%.spef: $(HANDOFF_TOP_DB) $(HANDOFF_BAN
 $(HANDOFF_TOP_LIBERTY): $(HANDOFF_TOP)/smem_%.lib: $(HANDOFF_TOP)/smem_%.spef ;
 
 # Top netlists and abstract
-# The abstract gets the antenna values of the cells behind each pin, as the
-# controller's does in the top's flow, since OpenROAD's abstract has none.
+# The abstract gets antenna values on each pin, as the controller's does in
+# the top's flow, since OpenROAD's abstract has none: the cells behind each
+# pin, and on an input a gate area that leaves room for the top's own wires.
 $(HANDOFF_TOP)/smem.v $(HANDOFF_TOP)/smem_power.v $(HANDOFF_TOP)/smem.lef &: $(HANDOFF_TOP_DB) \
 	    $(call stamp,handoff_layout,flow/handoff/layout.tcl) \
 	    $(call stamp,handoff_antenna,flow/smem/bank_pins.tcl flow/smem/bank_lef.py)
@@ -79,10 +80,12 @@ $(HANDOFF_TOP)/smem.v $(HANDOFF_TOP)/smem_power.v $(HANDOFF_TOP)/smem.lef &: $(H
 	HANDOFF_LEVEL=smem HANDOFF_DB=$(abspath $(HANDOFF_TOP_DB)) HANDOFF_DIR=$(HANDOFF_TOP) \
 	    HANDOFF_LEF=$(HANDOFF_WORK)/smem_abstract.lef $(HANDOFF_RUN) $(HANDOFF_ROOT)/flow/handoff/layout.tcl \
 	    > $(HANDOFF_WORK)/smem_layout.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/smem_layout.log; exit 1; }
-	TOP_BANK_ODB=$(abspath $(HANDOFF_TOP_DB)) TOP_BANK_PINS=$(HANDOFF_WORK)/smem_pins.tsv $(HANDOFF_RUN) \
+	TOP_BANK_ODB=$(abspath $(HANDOFF_TOP_DB)) TOP_BANK_PINS=$(HANDOFF_WORK)/smem_pins.tsv \
+	    TOP_BANK_WIRES=$(HANDOFF_WORK)/smem_wires.tsv $(HANDOFF_RUN) \
 	    $(HANDOFF_ROOT)/flow/smem/bank_pins.tcl > $(HANDOFF_WORK)/smem_pins.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_WORK)/smem_pins.log; exit 1; }
 	python3 $(HANDOFF_ROOT)/flow/smem/bank_lef.py $(HANDOFF_WORK)/smem_abstract.lef $(HANDOFF_WORK)/smem_pins.tsv \
+	    $(HANDOFF_WORK)/smem_wires.tsv $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	    $(HANDOFF_TOP)/smem.lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
 $(HANDOFF_TOP)/smem.gds: $(HANDOFF_TOP_BUILD)/6_final.gds

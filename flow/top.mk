@@ -12,9 +12,10 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Inputs of the own stages
 # The bank's final views replace the ones written from its placed database as
-# soon as all of them exist. The bank abstract gets a run-time copy with the
-# antenna values of the cells behind each pin (flow/smem/bank_lef.py), because
-# OpenROAD's abstract has none.
+# soon as all of them exist. The bank abstract gets a run-time copy with
+# antenna values on each pin (flow/smem/bank_lef.py), because OpenROAD's
+# abstract has none: the cells behind each pin, and on an input pin a gate
+# area that leaves room for the controller's own wires on its net.
 TOP_SYNTH_NETLIST := $(TOP_BUILD)/results/sky130hd/smem/base/1_2_yosys.v
 TOP_NETLIST ?= $(TOP_SYNTH_NETLIST)
 TOP_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -79,11 +80,13 @@ $(TOP_BANK_LEF): $(TOP_BANK_VIEWS)/smem_bank.lef $(TOP_BANK_ODB) \
 	    $(call stamp,top_bank_lef,flow/smem/bank_pins.tcl flow/smem/bank_lef.py)
 	mkdir -p $(dir $(TOP_BANK_LEF)) $(TOP_BUILD)/logs
 	@echo "bank views from $(TOP_BANK_VIEWS), cells on the pins from $(TOP_BANK_ODB)"
-	env TOP_BANK_ODB=$(TOP_BANK_ODB) TOP_BANK_PINS=$(TOP_BUILD)/bank/smem_bank_pins.tsv $(TOP_RUN) \
+	env TOP_BANK_ODB=$(TOP_BANK_ODB) TOP_BANK_PINS=$(TOP_BUILD)/bank/smem_bank_pins.tsv \
+	    TOP_BANK_WIRES=$(TOP_BUILD)/bank/smem_bank_wires.tsv $(TOP_RUN) \
 	    $(TOP_ROOT)/flow/smem/bank_pins.tcl > $(TOP_BUILD)/logs/bank_pins.log 2>&1 \
 	    || { tail -n 10 $(TOP_BUILD)/logs/bank_pins.log; exit 1; }
 	python3 $(TOP_ROOT)/flow/smem/bank_lef.py $(TOP_BANK_VIEWS)/smem_bank.lef \
-	    $(TOP_BUILD)/bank/smem_bank_pins.tsv $(TOP_BANK_LEF) \
+	    $(TOP_BUILD)/bank/smem_bank_pins.tsv $(TOP_BUILD)/bank/smem_bank_wires.tsv \
+	    $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(TOP_BANK_LEF) \
 	    $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_BANK_LEF) \

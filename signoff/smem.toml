@@ -24,10 +24,12 @@ sdc = ["constraints/smem.sdc"]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/sram_model.sv"]
 
-# The LEF is the flow's run-time copy of the bank abstract with the antenna
-# values of the cells behind each pin (gate area of the inputs, diffusion area
-# of the drivers and diodes), so that antenna checks see the nets into and out
-# of the controllers. The controller's own wires behind a pin are not stated.
+# The LEF is the flow's run-time copy of the bank abstract with antenna values
+# on each pin, so that antenna checks see the nets into and out of the
+# controllers: on an output, the gate area of the inputs and the diffusion
+# area of the drivers and diodes behind it; on an input, a gate area that
+# leaves room for the controller's own wires on the pin's net
+# (flow/smem/bank_lef.py).
 [[macro]]
 name = "smem_bank"
 lef = "build/top/bank/smem_bank.lef"
