@@ -20,7 +20,8 @@ SCAN_CHAINS ?= 4
 
 .PHONY: check-floorplan check-floorplan-top check-floorplan-fault scan-sim scan-sim-top scan-sim-fault \
 	xcheck xcheck-fault targets targets-fault flat-timing flat-timing-fault own-checks own-faults \
-	check-spares check-spares-top check-spares-placed check-spares-fault bench-runs bench-runs-fault
+	check-spares check-spares-top check-spares-placed check-spares-fault bench-runs bench-runs-fault \
+	pin-antenna pin-antenna-fault
 
 # A bad input must fail with status 1 (not a crash) and on the row named by its pattern
 define expect_failure
@@ -169,11 +170,35 @@ bench-runs-fault:
 	! cmp -s rtl/smem_regs.sv $(CHECKS)/faults/rtl/smem_regs.sv
 	$(call expect_failure,$(BENCH_TIME) bash tb/run_bench.sh $(CHECKS)/faults/bench $(CHECKS)/faults/rtl,$(CHECKS)/faults/bench.log,^FAIL .*test=reset_ack .seed=17 )
 
+# Antenna ratios at the controller pins, with the controllers' own wires and
+# gates, on the routed top and controller (flow/smem/pin_nets.py and
+# flow/smem/pin_ratios.py)
+PIN_TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+PIN_CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+PIN_TOP_DB ?= $(TOP_BUILD)/6_final.odb
+PIN_BANK_DB ?= build/bank/6_final.odb
+
+pin-antenna:
+	mkdir -p $(CHECKS)
+	PIN_TOP_DB=$(PIN_TOP_DB) PIN_BANK_DB=$(PIN_BANK_DB) PIN_OUT=$(CHECKS)/pin_nets.json \
+		$(CHECK_TIME) $(CHECK_OPENROAD) flow/smem/pin_nets.py
+	$(CHECK_TIME) $(PYTHON_EXE) flow/smem/pin_ratios.py $(CHECKS)/pin_nets.json $(PIN_TECH_LEF) $(PIN_CELL_LEF) \
+		| tee $(CHECKS)/pin_antenna.rpt
+
+# The metal ratios at a tenth of the tech LEF's, which the routed nets exceed
+pin-antenna-fault: pin-antenna
+	mkdir -p $(CHECKS)/faults
+	sed -E '/ANTENNADIFFSIDEAREARATIO PWL/s/\( ([0-9.]+) ([0-9.]+) \)/( \1 \2e-1 )/g' $(PIN_TECH_LEF) \
+		> $(CHECKS)/faults/pin_tech.lef
+	! cmp -s $(PIN_TECH_LEF) $(CHECKS)/faults/pin_tech.lef
+	$(call expect_failure,$(CHECK_TIME) $(PYTHON_EXE) flow/smem/pin_ratios.py $(CHECKS)/pin_nets.json \
+		$(CHECKS)/faults/pin_tech.lef $(PIN_CELL_LEF),$(CHECKS)/faults/pin_antenna.log,[1-9][0-9]* over the limit)
+
 # Every check runs even when an earlier one fails
 own-checks:
 	$(MAKE) -k CHECK_STAGE=6_final check-floorplan check-floorplan-top check-spares check-spares-top scan-sim \
-		scan-sim-top xcheck targets flat-timing bench-runs
+		scan-sim-top xcheck targets flat-timing bench-runs pin-antenna
 
 own-faults:
 	$(MAKE) -k CHECK_STAGE=6_final check-floorplan-fault check-spares-fault scan-sim-fault xcheck-fault \
-		targets-fault flat-timing-fault bench-runs-fault
+		targets-fault flat-timing-fault bench-runs-fault pin-antenna-fault
