@@ -424,7 +424,7 @@ Hand-off views
    * - Netlist
      - ``<level>.v``, and ``<level>_power.v`` with the ``VPWR`` and ``VGND`` connections. Fill and tap cells are left out.
    * - LEF
-     - ``<level>.lef``, the abstract with signal pins, obstructions, the met5 supply pins and antenna values on each signal pin: on an output, the gate and diffusion areas of the cells on its net; on an input, a gate area that leaves room for the level's own wires between the pin and its gates, so that a check that reads only the pin's areas holds the ratio of the whole net (the script's notes, ``flow/smem/bank_lef.py``, give the rule)
+     - ``<level>.lef``, the abstract with signal pins, obstructions, the met5 supply pins and antenna values on each signal pin: on an output, the gate and diffusion areas of the cells on its net; on an input of ``smem_bank``, a gate area that leaves room for the controller's own wires between the pin and its gates, so that a check that reads only the pin's areas holds the ratio of the whole island (``flow/smem/bank_lef.py`` gives the rule); on an input of ``smem``, the smallest gate on its net, with no room for the top's own wires, which the abstract does not state
    * - Liberty
      - ``<level>_<corner>.lib`` at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
    * - SPEF

@@ -69,9 +69,13 @@ $(HANDOFF_TOP_SPEF): $(HANDOFF_TOP)/smem_%.spef: $(HANDOFF_TOP_DB) $(HANDOFF_BAN
 $(HANDOFF_TOP_LIBERTY): $(HANDOFF_TOP)/smem_%.lib: $(HANDOFF_TOP)/smem_%.spef ;
 
 # Top netlists and abstract
-# The abstract gets antenna values on each pin, as the controller's does in
-# the top's flow, since OpenROAD's abstract has none: the cells behind each
-# pin, and on an input a gate area that leaves room for the top's own wires.
+# The abstract gets antenna values on each pin, since OpenROAD's abstract has
+# none: on an output the cells behind it, on an input its smallest gate. The
+# room for the block's own wires that the controller's copy leaves is not
+# taken here: bank_lef.py bounds it with the wires of the whole net, island
+# or not, and on 33 of the top's 392 inputs (clk_reg on met4 among them) that
+# bound leaves no area at all, so only the pin rows of the wire table go to
+# the script.
 $(HANDOFF_TOP)/smem.v $(HANDOFF_TOP)/smem_power.v $(HANDOFF_TOP)/smem.lef &: $(HANDOFF_TOP_DB) \
 	    $(call stamp,handoff_layout,flow/handoff/layout.tcl) \
 	    $(call stamp,handoff_antenna,flow/smem/bank_pins.tcl flow/smem/bank_lef.py)
@@ -84,8 +88,9 @@ $(HANDOFF_TOP)/smem.v $(HANDOFF_TOP)/smem_power.v $(HANDOFF_TOP)/smem.lef &: $(H
 	    TOP_BANK_WIRES=$(HANDOFF_WORK)/smem_wires.tsv $(HANDOFF_RUN) \
 	    $(HANDOFF_ROOT)/flow/smem/bank_pins.tcl > $(HANDOFF_WORK)/smem_pins.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_WORK)/smem_pins.log; exit 1; }
+	awk -F '\t' '$$2 == "pin"' $(HANDOFF_WORK)/smem_wires.tsv > $(HANDOFF_WORK)/smem_pin_layers.tsv
 	python3 $(HANDOFF_ROOT)/flow/smem/bank_lef.py $(HANDOFF_WORK)/smem_abstract.lef $(HANDOFF_WORK)/smem_pins.tsv \
-	    $(HANDOFF_WORK)/smem_wires.tsv $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	    $(HANDOFF_WORK)/smem_pin_layers.tsv $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	    $(HANDOFF_TOP)/smem.lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
 $(HANDOFF_TOP)/smem.gds: $(HANDOFF_TOP_BUILD)/6_final.gds
