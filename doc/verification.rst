@@ -290,9 +290,10 @@ Own checks, last run
 --------------------
 
 ``make -k own-checks`` (the floorplan checks, the spare checks, ``scan-sim``, ``scan-sim-top``,
-``xcheck``, ``targets``, ``flat-timing`` and ``bench-runs``) ran in the release run r21 of
-release 1.2, on the final layouts of both levels after their sign-off runs. Each check has a
-fault target (``make own-faults``) that feeds it a bad input.
+``xcheck``, ``targets``, ``flat-timing`` and ``bench-runs``) ran in the release run r22 of
+release 1.3, on the final layouts of both levels after their sign-off runs; ``pin-antenna``,
+which came in after the run's checkout, ran on the same layouts in the same checkout moved to
+``28b44b9``. Each check has a fault target (``make own-faults``) that feeds it a bad input.
 
 .. list-table::
    :header-rows: 1
@@ -328,7 +329,7 @@ fault target (``make own-faults``) that feeds it a bad input.
      - pass
      - 41 rows from the final databases, timed with the sign-off run's extraction (the check
        refuses parasitics older than the layout) and the controller's final views; its clk
-       insertion delay at ss (mean 5.676 ns, 2.313 to 6.538 ns over 3,076 registers) counts the
+       insertion delay at ss (mean 5.647 ns, 2.375 to 6.479 ns over 3,076 registers) counts the
        controllers' clock pins, which the tree reaches about 3.2 ns early so that their own
        insertion delay lands their flops level with the top's. Until r16 the check timed the
        top with the views of a placed controller from the session before (clk mean 5.53 ns in
@@ -337,11 +338,11 @@ fault target (``make own-faults``) that feeds it a bad input.
      - pass
      - 96 rows. Both final netlists, the routed wires extracted with the kit's maximum rules
        (ss) and minimum rules (ff), every loaded driver annotated, one session per mode and
-       corner. Setup +0.209 ns at ss and hold +0.070 ns at ff in every mode, every path across
+       corner. Setup +0.179 ns at ss and hold +0.066 ns at ff in every mode, every path across
        the partition boundary, and every controller budget in all four contexts (the table in
        "Controller budgets in the four contexts" of the integration notes). The controllers'
-       registers are clocked level with the top's port registers (within 0.035 ns at ss and
-       0.02 ns at ff).
+       registers were clocked level with the top's port registers in r21 (within 0.035 ns at ss
+       and 0.02 ns at ff); that comparison was not read again for r22.
        In the 1.1 build r18 the check failed the controllers' input hold budget at
        ``u_bank0/tbus[28]`` by 0.029 ns, which the top's ECO now prevents. On the r09 layout,
        whose tree reached the controllers' registers 1.9 ns (ss) before the top's, the check
@@ -352,6 +353,15 @@ fault target (``make own-faults``) that feeds it a bad input.
      - the 39 runs of ``make sim`` (``39 passed, 0 failed``). Its fault target builds the bench
        on a copy of the RTL with the register unit's old access condition and must see
        ``test=reset_ack +seed=17`` fail
+   * - ``pin-antenna``
+     - pass
+     - every top net at a controller pin, with the controller's own shapes and cells behind the
+       pin (``flow/smem/pin_nets.py``, ``flow/smem/pin_ratios.py``): 2,256 nets, 24,816 gate
+       islands on li1 to met5 and the cuts, 0 over the limit, the nearest
+       ``u_bank3_pin_1730_net`` on met3 at 344.8 of 400. On the top of ``c3fe922`` rebuilt on
+       this machine it fails on ``u_bank0_pin_127_net``, met3, 447.0 against 400. Its fault
+       target gives it the tech LEF with the metal ratios at a tenth, and islands must come out
+       over the limit
 
 The first flat run on routed data read the sign-off run's SPEF files merged into one; it left
 55,743 drivers unannotated, as the extractor there escapes the slashes inside the controller's

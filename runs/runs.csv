@@ -21,3 +21,4 @@ r18,smem_bank and smem,"1.1 build: spare cells, decap fill, revision straps; rec
 r19,smem_bank and smem,"top antenna stage and single-driver check; record of the top (SIGNOFF PASS, 30 passed); release run, make signoff from a clean checkout of 0a54baf (SIGNOFF PASS at both levels, release bars; own checks pass)",+1.198 (bank) / +0.134 (top),0,+0.070 (bank) / +0.057 (top),0,0 router markers; DRC and LVS clean,1410528 (bank die) / 8504506 (top die),r19_release_1_1.rst
 r20,smem,"release 1.2 width trials at global route (800 um dense, 640 um, 600 um); 640 um development build to GDS with the tree-stage and ECO changes; signoff --record SIGNOFF PASS (30 passed, not committed); own checks pass except flat timing (u_bank3/scan_out[2] 8.034 of 8.0 ns)",+0.144 (top),0,+0.061 (top),0,0 router markers; DRC and LVS clean,7958057 (top die),r20_column_width.rst
 r21,smem_bank and smem,"register read data held through a core reset (smem_regs); top rebuilt on the 800 um column with the tree stage of b341ae2 (shift-mode port skew 1.274 to 1.022 ns); checks restored (every testbench run gated, reset runs at other clock ratios, scan shift on the final layouts); record of the top; release run: layout from a clean checkout of 7314206, make signoff at 3ffbefc (SIGNOFF PASS at both levels, release bars; own checks pass)",+1.198 (bank) / +0.217 (top),0,+0.070 (bank) / +0.072 (top),0,0 router markers; DRC and LVS clean,1410528 (bank die) / 8504506 (top die),r21_release_1_2.rst
+r22,smem_bank and smem,"antenna ratio at the controller pins with the controllers' own wires: controller inputs state room for those wires in the top's copy of the abstract; own check pin-antenna (1 net over on c3fe922's top rebuilt, 0 on r22); release run: make signoff from a clean checkout of 76e8dc5 (SIGNOFF PASS at both levels, release bars; own checks pass; hand-off stopped on the top's abstract), hand-off views, pin-antenna and the controller's sign-off again at 28b44b9",+1.198 (bank) / +0.181 (top),0,+0.070 (bank) / +0.065 (top),0,0 router markers; DRC and LVS clean,1410528 (bank die) / 8504506 (top die),r22_antenna_controller_pins.rst
