@@ -166,6 +166,9 @@ Open:
   macros; its side areas come from the databases' merged shapes, not the GDS. On the top of
   `c3fe922` rebuilt here it read 447.0 on the faulty net where the measurement on that
   release's GDS gave 486; the rebuild is not the same database.
+- `flow/smem/pin_ratios.py` reads the tech LEF's antenna rules with lines of its own that repeat
+  `flow/smem/bank_lef.py`'s reader (`duplicates` lists the pair); sharing one reader would change
+  a source of the top's layout stages, which release 1.3 was built without.
 - The integration notes keep the figures of release 1.2's run r21 (clock arrivals, budget table,
   IR, spares); r22's are in its record and the table above, and were not copied there.
 
